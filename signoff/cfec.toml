@@ -1,0 +1,34 @@
+include = "signoff/cfec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cfec/synth.v"
+odb = "build/cfec/final.odb"
+gds = "build/cfec/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/cfec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cfec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
