@@ -285,7 +285,7 @@ Erasure step:
 
 - ``delta_i <- delta_(i+1) + X_r delta_i``;
 - ``theta_i <- the new delta_i``;
-- ``gamma`` is unchanged (it stays 1), ``k <- k - 1``.
+- ``gamma`` is unchanged (it stays 1) and ``k`` is unchanged.
 
 Error step, with ``d = delta_0``:
 
@@ -296,8 +296,13 @@ Error step, with ``d = delta_0``:
 
 After iteration 29 the errata locator is ``Lambda_j = delta_(30+j)`` for ``j
 = 0 .. 30`` and the modified evaluator is ``Omega_j = delta_j`` for ``j = 0
-.. 29``. The register ``k`` equals ``30 - 2L``, where ``L`` is the length of
-the linear recurrence that the algorithm found. Both polynomials carry a
+.. 29``. The register ``k`` equals ``30 + f' - 2L``, where ``f' = min(f, 30)`` and
+``L`` is the length of the linear recurrence that the algorithm found (the
+errata count). Leaving ``k`` alone in the erasure steps makes the error
+steps use the errors-and-erasures length test ``2L <= r + f'``. Counting
+erasure steps down in ``k`` would apply the errors-only test ``2L <= r``
+instead, and the model shows that this fails about half of the correctable
+patterns with ``e + f >= 16``. Both polynomials carry a
 common non-zero factor, which cancels in the error values.
 
 The erasure step multiplies the locator by ``(1 + X_r x)`` and keeps the
@@ -316,7 +321,7 @@ uncorrectable and passed on unchanged:
 
 1. ``f <= 30``;
 2. the degree of ``Lambda`` is ``L``;
-3. ``2L - f <= 30``;
+3. ``2L - f <= 30``, which is ``k >= 0`` after the last iteration;
 4. the Chien search finds exactly ``L`` roots among the 544 positions.
 
 Checks 2 and 4 together mean that ``Lambda`` has ``L`` distinct roots, all

@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults they could
+show. A second reading of the plan added three cases (rows 17 to 19). Each
+row gives the failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. A run named ``test=...`` is a
+run of the top-level testbench. Rows whose cover is marked *planned* are not
+covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Configuration sent as toggle edges: the margin is written twice (the
+       toggle is back where it started), then lane 0 is reset alone. Lane 0
+       returns to the default margin and no edge ever arrives, while the
+       ring reads back the programmed value. A ring reset alone sends no
+       edge either.
+     - serious
+     - Free-running four-phase request and acknowledge per destination,
+       idle state equal to the reset state on both sides, so each
+       destination recaptures everything after any write or reset. A
+       snapshot into a domain in reset is answered with a status bit and
+       zero data.
+     - ``test=margin``, ``test=ring_reset``
+   * - 2
+     - Gray pointer cleared on one side: write pointer 100, read pointer 90,
+       a core reset alone clears the read pointer. Six Gray bits change at
+       once, the write side sees a full buffer and the core re-reads 26
+       consumed words. A lane reset alone is the mirror case.
+     - serious
+     - A pointer never jumps and clears only while both of its domains are
+       in reset. After a reset of one side, the core flushes by stepping
+       the read pointer up to the synchronized write pointer.
+     - ``test=lane0_reset``, ``test=lane1_reset``, ``test=core_reset``,
+       Gray-step assertions in the elastic buffer
+   * - 3
+     - Unwritten deinterleaver words: for 1232 groups after alignment
+       branch 0 returns words never written, so about 27 garbage codewords
+       would leave, and after a realignment groups mix data from before and
+       after the break.
+     - serious
+     - The gearbox ignores the marker bit for 1232 groups after each
+       alignment and frames at the first marker after that.
+     - every bench run (first codewords after alignment compared with the
+       model), ``test=marker_loss``; four-state run *planned*
+   * - 4
+     - Markers paired a frame apart: lane 1 leads by 40 ns and the search
+       starts between the two lanes' markers. Lane 0's frame ``n`` pairs
+       with lane 1's frame ``n + 1``, every codeword fails, and nothing
+       flags it.
+     - serious
+     - A marker pairs only within 24 words of the other lane, otherwise it
+       is dropped and the search goes on.
+     - ``test=search``, ``test=marker_loss``
+   * - 5
+     - ``2e + f = 31`` reported as corrected: with ``f = 29`` and ``e = 1``
+       the locator has degree 30, its extra root falls inside the code with
+       probability 544/1023, and wrong data leaves as corrected.
+     - serious
+     - Acceptance checks ``deg Lambda = L``, ``2L - f <= 30`` and root count
+       ``= L``. The specification proves that 31 is always flagged and
+       states that 32 and more may be miscorrected.
+     - ``test=limits``, model self-test
+   * - 6
+     - Marker phase against RS boundaries: 1232 groups is 9 frames plus 8
+       groups, so a gearbox that counts frames from the marker misframes
+       every codeword by 8 groups.
+     - serious
+     - The marked lane 0 codeword carries symbol 0 of an RS frame on branch
+       0. The marker travels through branch 0's delay line and starts the
+       frame when it leaves.
+     - ``test=workload``
+   * - 7
+     - Clock insertion: RVT clock cells and the smallest clock gate give
+       410 to 440 ps in the core tree and 430 ps for ``scan_clk`` at the
+       lane sinks, over the 350 ps limit.
+     - serious
+     - LVT or SLVT clock cells, trunks on M6 and M7, ICGx2 or larger, the
+       clock mux at each root, and ``scan_clk`` balanced after the domain
+       trees. Macros clocked a little early.
+     - skew and insertion script on the routed database *planned*
+   * - 8
+     - Cell count: the unit table summed to 56,300, not about 50,000, with
+       the key equation and the syndrome arrays underestimated.
+     - serious
+     - The planned size is corrected from the first synthesis, after
+       ``NUM_LRP`` is set.
+     - first synthesis count in ``runs/``, sign-off ``size``
+   * - 9
+     - Utilization: a core sized from synthesis reads 59% before repair and
+       63 to 66% once scan, taps, buffers and the tree are in.
+     - serious
+     - The outline is sized for 53% in the routed layout.
+     - ``make check-floorplan``
+   * - 10
+     - Chien and Forney in one stage: 30 roots found in the last three
+       search cycles finish near cycle 74, over the 51.2-cycle arrival, so
+       the lane buffers fill after about five such codewords.
+     - serious
+     - Forney is its own stage and reads a root queue that holds two
+       codewords.
+     - ``test=workload`` (errata bunched at the end of consecutive
+       codewords)
+   * - 11
+     - "No candidate decodes" cannot happen, since an odd number of flips
+       gives odd parity, which always names a position.
+     - minor
+     - The specification proves it, the model asserts it, the RTL has no
+       path for it.
+     - model assertion on every codeword
+   * - 12
+     - Scan chains stitched by location can link one synchronizer's first
+       stage to another's, or end a chain on a first stage, which fails the
+       crossing check after layout.
+     - minor
+     - Each synchronizer's stages are consecutive in a chain, and no chain
+       ends on a first stage.
+     - scan stitching and ``make check-floorplan`` *planned*
+   * - 13
+     - Reset latency at the ports: synchronized resets let ``out_valid`` and
+       lane capture run two or three cycles on, and an access in the first
+       cycle after release is taken or not by chance.
+     - minor
+     - The specification gives each port's assertion latency and first
+       accepting edge, and how a codeword cut by a core reset ends.
+     - reset runs of the bench (access at exactly the first accepting edge)
+   * - 14
+     - Shared deinterleaver macros: with one packing phase for all
+       branches, the pair (5, 10) writes both branches on one tick and
+       branch 1 reads and writes on one tick of a single-port RAM.
+     - minor
+     - Each branch has its own phase, so every access of a macro has its own
+       tick modulo 5.
+     - assertion in the deinterleaver, active in every bench run
+   * - 15
+     - Elastic buffer macros over the codeword buffers: with a 30 um output
+       window the two groups stack to 81 of 95 um.
+     - minor
+     - Elastic buffer macros against the north band, output window at least
+       50 um.
+     - floorplan script and layout picture
+   * - 16
+     - IR drop could not be judged because no chip strap pitch was given.
+     - minor
+     - Feed points where the chip's M8 straps cross the block's M7 straps,
+       at a pitch that the integration notes require of the chip.
+     - sign-off ``ir`` *planned*
+   * - 17
+     - A long output stall loses corrections: ``out_ready`` low for 300
+       cycles from the first beat of codeword ``n``. If only admission
+       drops and the key equation, search and Forney run on, the roots of
+       ``n + 3`` overwrite those of ``n + 1``, and accepted codewords leave
+       with wrong data and good status.
+     - serious
+     - Every stage after the syndromes stalls while the next stage's
+       storage is full, and the stages hold as many codewords as the five
+       slots, so an admitted codeword is always delivered correctly.
+     - ``test=stall``
+   * - 18
+     - A ring reset changes the configuration bus while a lane captures it:
+       bits move between 5.0 and 5.8 ns while the lane's capture edge falls
+       in that window, so the lane can take a mixture such as margin 7 from
+       old 4 and reset value 3.
+     - serious
+     - The bus is driven from a holding register that a ring reset leaves
+       unchanged and that reloads only while the handshake is idle. Counter
+       holding banks are likewise not changed by their domain's reset.
+     - ``test=ring_reset``, crossing structure in sign-off
+   * - 19
+     - The gearbox cannot drop a codeword it has already forwarded: a lane
+       reset after 20 of 46 beats leaves partial syndromes and a taken
+       buffer slot. If the slot is never freed, five such realignments fill
+       the buffer and every codeword is dropped until a core reset.
+     - serious
+     - The gearbox ends a cut codeword with an abort, which clears the
+       syndrome accumulator and erasure list and returns the buffer slot.
+     - ``test=marker_loss`` (six realignments mid-codeword)
