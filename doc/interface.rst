@@ -348,9 +348,10 @@ core. Each copies its counters into its bank and clears them in the same
 cycle. ``SNAPSHOT[0]`` reads 1 until all three have acknowledged. A domain
 in reset answers at once with zeros in its bank and its bit in
 ``SNAPSHOT[3:1]`` set. A write of 1 while busy is ignored and the status
-reports done as usual. Reading a counter while busy gives the old or the new
-bank value, and the order is free, so software waits for ``SNAPSHOT[0] = 0``
-first.
+reports done as usual. A counter read while busy is undefined, because the bank
+may be loading, so software waits for ``SNAPSHOT[0] = 0`` first. The banks
+have no reset, so counters read before the first snapshot are undefined as
+well.
 
 Configuration delivery
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -378,6 +379,8 @@ Meetings on one resource
        the next round
    * - ring write during a snapshot
      - both complete, the order is free
+   * - counter read during a snapshot
+     - the value read is undefined
    * - snapshot request and a counter increment in the same cycle
      - the increment goes into the bank, the cleared counter starts at 0
    * - snapshot request while the domain is in reset
