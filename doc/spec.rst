@@ -167,8 +167,9 @@ The decoded codeword is the best candidate's. Its 120 info bits go to the
 elastic buffer with three flags: ``erased``, ``marker`` and ``corrected``
 (the best canonical error pattern is not empty).
 
-The metric of a canonical pattern is at most ``7 (K + 1)`` (28 at
-``K = 3``), so a five-bit metric and margin suffice.
+The metric of a canonical pattern is at most ``7 (K + 1)``: 28 at
+``K = 3``, which fits the five-bit margin, and 35 at ``K = 4``, which needs a
+six-bit metric.
 
 
 Lane striping, interleaving and framing
