@@ -45,12 +45,25 @@
   ],
   "bench": {
     "top": "cfec_tb",
-    "files": ["tb/cfec_tb.sv"],
+    "files": ["tb/cfec_tb_pkg.sv", "tb/cfec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1fs",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=limits",
+      "+test=stall",
+      "+test=lane0_reset",
+      "+test=lane1_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=all_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=search",
+      "+test=marker_loss",
+      "+test=margin",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cfec_model.py",

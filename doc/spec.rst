@@ -439,11 +439,13 @@ however long ``out_ready`` stays low.
 ~~~~~~~~~~~~~~~~~~
 
 A slot is held from a codeword's first beat until its last beat leaves:
-46 beats in, about 32 cycles of key equation, 46 of search, a few of Forney
-and 43 out, about 175 cycles. At one codeword every 51.2 cycles that is 3.4
-slots in normal flow. A stall of ``s`` cycles holds every slot ``s`` cycles
-longer, and admission fails once ``(175 + s) / 51.2`` exceeds 5, that is for
-``s`` above 80.
+about 51 cycles of beats at the far end's rate, 91 cycles from the last beat
+to the last correction (syndrome hand-off, 32 cycles of key equation, 50 of
+search and the Forney pipeline), a few cycles of output latency and 43
+beats out, at least 185 cycles in all. At one codeword every 51.2 cycles
+that is 3.6 slots in normal flow. A stall of ``s`` cycles holds every slot
+``s`` cycles longer, and admission fails once ``(185 + s) / 51.2`` exceeds
+5, that is for ``s`` above about 71.
 
 Nothing is dropped while no low stretch of ``out_ready`` exceeds 64 cycles
 and ``out_ready`` is high for at least 90% of the cycles in every window of

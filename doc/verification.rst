@@ -1,0 +1,202 @@
+Azurite-CFEC verification
+=========================
+
+The top-level testbench ``cfec_tb`` instantiates ``cfec`` once as ``dut`` and
+checks it only at its ports. It was written from the *Azurite-CFEC
+specification* and the *Azurite-CFEC interface* alone. Stimulus and
+expectations come from the reference model's cases under ``tests/cases``,
+and the bench adds its own reference for the Chase decision of every lane
+word, so that the lane counters can be predicted under any margin.
+
+Testbench
+---------
+
+We drive every clock from the bench. ``core_clk`` runs at ``+period_ns``,
+``ring_clk`` at 5 ns, and each lane clock at 442.7 MHz with its own ppm
+offset, on a 1 fs time step. ``scan_clk`` stays low, with ``scan_en`` and
+``test_mode`` at 0. Each lane plays its own case stream. The far end has one
+codeword rate, and a lane whose clock is faster than that rate drops
+``laneN_valid`` for one cycle whenever a rate accumulator says so. Lane
+skew is a start delay of one stream against the other, on top of the half
+group between lane 0 and lane 1 of one pair.
+
+All inputs change on the falling edge of their clock. Resets are asserted
+and released on a falling edge, so ``E1`` is always the next rising edge,
+and the bench keeps a model of each domain's reset synchronizer to know
+from which edge a domain is in reset.
+
+The output checker works on whole codewords:
+
+- Every beat must hold while ``out_ready`` is low, carry ``out_first`` on
+  beat 0 and ``out_last`` on beat 42 only, and have a zero status on the
+  other beats. ``out_valid`` must be low from ``E3`` of a core reset on.
+- The first codeword delivered is looked up by content (43 beats and the
+  status) in the case's expected list. Every later codeword must be the next
+  one in the list.
+- A jump forward is allowed only once per lane or core reset and once per
+  long stall, and only within 5 us to 8 us of it. It must land on a whole
+  codeword of the list. Repeated, corrupted and partial codewords fail.
+- A codeword without ``out_last`` is allowed only when the core reset cuts
+  it.
+- At the end of the streams the last codeword of the list must have been
+  delivered.
+
+``out_ready`` back-pressure follows the duty bound of the specification,
+section *out_ready duty*. Low stretches are at most 64 cycles, and at most
+64 cycles of every 640 are low. A separate check on the pin fails the run if
+the bench itself breaks that bound.
+
+The ring is driven by one process that sends frames of four bytes on
+consecutive ``ring_clk`` cycles. Every forwarded frame must appear exactly
+one cycle later with the hop count decremented and with ``ring_out_start``
+on byte 0 only. While the ring is in reset its outputs must be 0.
+
+Counters
+~~~~~~~~
+
+Every run with traffic ends with a snapshot once the streams have ended and
+the output has been idle for 2000 cycles. The bench sums the banks of all
+snapshots since each domain's last reset and compares them with what it
+observed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counters
+     - expected value
+   * - ``LANEn_CODEWORDS``
+     - words taken from ``E3`` of the lane's last release on
+   * - ``LANEn_ERASED``
+     - from the bench's Chase reference, a range where a word was decoded
+       within 150 ns after a margin change (or 60 ns before it)
+   * - ``LANEn_CORRECTED``
+     - from the bench's Chase reference
+   * - ``LANEn_OVERFLOW``, ``DROP_FULL``
+     - 0, except ``DROP_FULL`` in ``stall``, which must equal the codewords
+       skipped
+   * - ``RS_CODEWORDS``, ``RS_UNCORRECTABLE``
+     - counted from the delivered statuses
+   * - ``RS_CORRECTED``, ``RS_SYMBOLS``
+     - counted from the delivered statuses, as a range while ``CORRECT_EN``
+       may have been clear
+   * - ``DROP_ALIGN``, ``ALIGN_LOSS``
+     - per run, see below
+   * - ``CORE_STATE``
+     - aligned and framed
+
+Runs without a reset in traffic must also match the model's counter file
+exactly. This also checks the bench's Chase reference against the model.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond the common ones
+   * - ``workload``
+     - workload
+     - lane 0 at +200 ppm, lane 1 at -200 ppm, far end at -200 ppm, lane 1
+       40 ns late, back-pressure except around the ends of the window
+     - every codeword, all counters equal to the model's, a snapshot in
+       traffic whose banks hold for 300 ns, ``FIGURE out_gbps`` over
+       codewords 12 to 66 after the first
+   * - ``limits``
+     - limits
+     - lanes at -200 and +200 ppm, lane 1 25 ns late, back-pressure
+     - statuses at and beyond the correction limit, counters equal to the
+       model's
+   * - ``stall``
+     - traffic
+     - ``out_ready`` low for 300 cycles from the first beat of the sixth
+       codeword
+     - at least one codeword dropped, whole codewords only, ``DROP_FULL``
+       equal to the codewords skipped
+   * - ``lane0_reset``, ``lane1_reset``
+     - workload
+     - that lane reset for 64 of its cycles after six codewords, the lane
+       at the far end's rate so that a word is presented at ``E3``
+     - one jump, at least 20 codewords after it, the word at ``E3`` counted
+       and none before it, no overflow, ``DROP_ALIGN`` and ``ALIGN_LOSS`` at
+       most 1
+   * - ``core_reset``
+     - workload
+     - core reset for 64 cycles in the middle of a codeword on the output
+     - exactly one cut codeword, one jump, at least 20 codewords after it,
+       core counters restart
+   * - ``ring_reset``
+     - margin
+     - margin 4 and ``CONTROL`` 00 before traffic. An early ring reset,
+       margin 4 and ``CONTROL`` 00 written again 700 ns later, then a second
+       ring reset once codewords are delivered. Each reset has a write
+       inside it and a read at ``E3``
+     - reset values read at ``E3``, no codeword lost. Before the second
+       reset every codeword has no erasures and uncorrected data within the
+       expected corrected count. After it, data are corrected and every
+       erasure count lies within the range that the lanes' margins give.
+       ``LANEn_ERASED`` shows the lanes back at margin 2 between the resets
+   * - ``all_resets``
+     - traffic
+     - Verilator's random initial values, all four resets low from time 0
+       and released after 64 cycles of each clock
+     - as ``workload``, counters equal to the model's
+   * - ``search``
+     - traffic
+     - lane 1 40 ns early, the receiver starting after lane 1's marker and
+       before lane 0's, lane 0's next marker lost
+     - the first codeword is that of the third frame seen, so the right
+       markers were paired
+   * - ``marker_loss``
+     - marker_loss
+     - lane 1 loses its marker in frames 1 and 2 and six more times in
+       traffic
+     - no skip beyond the model's list, ``ALIGN_LOSS`` 7 and ``DROP_ALIGN``
+       6 as the model gives, delivery to the end without ``DROP_FULL``
+   * - ``margin``
+     - margin
+     - margin 4 written twice back to back, lane 0 reset early in traffic
+       with the release just after its second marker, a snapshot inside the
+       reset
+     - in-reset flag for lane 0 and zero lane 0 counters in that snapshot,
+       every delivered codeword as decoded at margin 4, ``LANE0_ERASED`` in
+       its range
+   * - ``ring``
+     - none
+     - register map, frames and resets of the other domains
+     - reset values, read masks, unmapped and read-only addresses (error
+       bit, status bits 7:2 passed), hop counts 1, 2, 17 and 63 (no access,
+       no status), commands 00 and 11, back-to-back frames, frames abandoned
+       before and after byte 2, ``SNAPSHOT`` busy right after a request and
+       a second request while busy, ``CONFIG_STATUS`` clear right after a
+       write and set once settled, snapshots during lane and core resets, a
+       ring reset with a read at ``E3``
+
+Every run has a watchdog of 60 us of simulated time. Together the twelve
+runs take about 6 s. A missing or short case file fails the run.
+
+Not covered
+-----------
+
+- The margin case holds 15 codewords, too few to deliver on both sides of a
+  lane reset. ``margin`` resets lane 0 before the first codeword, and
+  ``ring_reset`` shows the lanes' return to margin 2 through
+  ``LANEn_ERASED`` rather than through delivered codewords.
+- ``ERASE_EN`` and ``CORRECT_EN`` are exercised only in ``ring_reset``, and
+  only with both clear. A codeword decoded while ``CONTROL`` changes is
+  accepted with any erasure count up to the range.
+- ``CONFIG_STATUS`` is not checked while a destination is in reset, nor
+  between the read right after a write and the settled value.
+- ``NUM_LRP`` other than 3, overflow of an elastic buffer, counter
+  saturation, more than 63 erasures in a codeword and a ``CHASE_MARGIN``
+  write that meets a capture on the lane side at an exact phase are not
+  exercised.
+- The time to realign after a reset is not checked. Any whole number of
+  codewords may be lost, as long as delivery resumes in order.
+- A lane reset is checked at ``E3`` of its release only. Words presented at
+  ``E1`` and ``E2`` of an assertion are not observable from the ports.
+- Scan mode and ``scan_out`` are not exercised.
+- ``out_gbps`` depends on the decode latency of the two codewords that bound
+  the window, which varies with their number of roots.
