@@ -263,7 +263,8 @@ byte at the even address. They saturate at 65535.
      - 0x00
      - write ``[0] = 1`` to take a snapshot. Read: ``[0]`` busy, ``[1]``
        lane 0 was in reset, ``[2]`` lane 1 was in reset, ``[3]`` core was
-       in reset at the last snapshot
+       in reset at the last snapshot. Bits ``[3:1]`` read 0 until a
+       snapshot completes after a ring reset
    * - 0x05
      - ``CONFIG_STATUS``
      - R
@@ -329,7 +330,7 @@ byte at the even address. They saturate at 65535.
      - ``ALIGN_LOSS``
      - R
      -
-     - losses of alignment
+     - losses of alignment, a lane reset while aligned included
    * - 0x2E
      - ``CORE_STATE``
      - R
@@ -359,7 +360,16 @@ Configuration delivery
 ``CONTROL`` goes to the core and ``CHASE_MARGIN`` to both lanes. A write
 takes effect in each destination within two handshake rounds (about 100 ns).
 ``CONFIG_STATUS`` clears on a write to either register and sets per
-destination once that destination has captured the new values. A write that
+destination once that destination has acknowledged a round that carried
+the new values. A destination in reset acknowledges without capturing, so
+its bit can be set while it still holds its reset values. It captures the
+master values within one round of its release.
+
+A change of ``CONTROL`` reaches the core at an arbitrary beat. A codeword
+whose beats straddle the change of ``ERASE_EN`` may count only part of its
+erasures, and one that meets a change of ``CORRECT_EN`` at its output may
+be delivered with or without its corrections. Later codewords follow the
+new value. A write that
 meets a capture in progress is delivered in the next round, so the order of
 a write and a capture is free, and the final value always wins. After a
 reset of a destination alone, it returns to the reset values and recaptures

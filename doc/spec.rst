@@ -11,10 +11,12 @@ valid/ready stream with their status. Configuration and counters are reached
 over an 8-bit daisy-chained register ring.
 
 The block is implemented flat in ASAP7 as one level, ``cfec``, with 14 SRAM
-macros. This document is the plan of record: it fixes every rule that the
+macros. This document is the plan of record. It fixes every rule that the
 reference model, the RTL and the testbench follow, and derives the main sizes
 and margins. The port and register details are in the interface
-specification (``interface.rst``).
+specification (``interface.rst``). Each group of units has RTL notes of its
+own, with pipelines, latencies and resources: ``spec_lane.rst``,
+``spec_core.rst``, ``spec_rs.rst`` and ``spec_ring.rst``.
 
 .. contents::
    :local:
@@ -438,7 +440,8 @@ however long ``out_ready`` stays low.
 ``out_ready`` duty
 ~~~~~~~~~~~~~~~~~~
 
-A slot is held from a codeword's first beat until its last beat leaves:
+A slot is held from a codeword's first beat until its last word is read,
+a few cycles before its last beat leaves:
 about 51 cycles of beats at the far end's rate, 91 cycles from the last beat
 to the last correction (syndrome hand-off, 32 cycles of key equation, 50 of
 search and the Forney pipeline), a few cycles of output latency and 43
@@ -486,9 +489,13 @@ the same pair, and every 68 pairs. Otherwise alignment is lost, counted in
 rule.
 
 Lane reset. When the core sees a lane reset (through a synchronizer),
-alignment is dropped, both buffers are flushed by stepping their read
-pointers to the synchronized write pointers, and the search starts again
-once the lane is out of reset.
+alignment is dropped and counted in ``ALIGN_LOSS``, and both buffers are
+flushed by stepping their read pointers to the synchronized write pointers.
+The flush lasts while either lane is in reset and for 127 core cycles after
+both have left it, which empties a full buffer while the lane goes on
+writing. The search then starts again. A marker pair that arrives during
+those 127 cycles is flushed, and the pair of the next frame aligns the
+lanes.
 
 
 Deinterleaver
@@ -496,7 +503,7 @@ Deinterleaver
 
 Branch ``k`` is a delay line of ``(11 - k) D`` groups. Five symbols with
 their erasure flags (55 bits) share one RAM word, and branch 0 adds the
-marker bit as bit 55. Branches 0 to 4 have a macro each. Branches 5 and 10,
+marker bits of its five groups as bits 55 to 59. Branches 0 to 4 have a macro each. Branches 5 and 10,
 6 and 9, and 7 and 8 share a macro, so each shared macro holds ``7D = 784``
 symbols. Branch 11 has no delay.
 
@@ -543,8 +550,9 @@ symbols. Branch 11 has no delay.
 Every branch writes one word and reads one word in each period of five
 ticks, where a tick is one group through the unit. The RAMs are single
 port, so each branch has its own phase, and every access to a macro falls on
-its own tick modulo 5. The access schedule is tabled in
-`Deinterleaver schedule`_ and checked by an assertion on every bench run.
+its own tick modulo 5. The access schedule is tabled in the core datapath notes
+(section Deinterleaver schedule) and checked by an assertion on every bench
+run.
 
 
 Clocks and modes

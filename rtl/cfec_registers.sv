@@ -150,6 +150,16 @@ module cfec_registers (
 
   assign bank_stable = ~{3{snapshot_request}} | snapshot_ack_synced;
 
+  // The banks have no reset, so their in-reset flags mean nothing until a snapshot has completed since the ring reset.
+  logic snapshot_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      snapshot_taken <= 1'b0;
+    else if (snapshot_request && &snapshot_ack_synced)
+      snapshot_taken <= 1'b1;
+  end
+
   // COUNTER MAP
 
   // Bytes from 0x10 up: lane 0 and lane 1 counters, core counters, CORE_STATE, and a zero byte for 0x2F.
@@ -183,7 +193,7 @@ module cfec_registers (
       VERSION:       read_data = 8'h01;
       CONTROL:       read_data = {6'd0, control};
       CHASE_MARGIN:  read_data = {3'd0, chase_margin};
-      SNAPSHOT:      read_data = {4'd0, bank_stable & {core_bank_in_reset, lane1_bank_in_reset, lane0_bank_in_reset}, snapshot_busy};
+      SNAPSHOT:      read_data = {4'd0, {3{snapshot_taken}} & bank_stable & {core_bank_in_reset, lane1_bank_in_reset, lane0_bank_in_reset}, snapshot_busy};
       CONFIG_STATUS: read_data = {5'd0, config_status};
       default:       read_data = bank_data;
     endcase

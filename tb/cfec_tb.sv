@@ -1821,7 +1821,10 @@ module cfec_tb;
       load_case(run_case, run_margin2);
     setup_clocks();
     if (errors == 0) begin
+      // The design's own assertions hold from the first reset on, because the power-up state is arbitrary.
+      $assertoff(0, dut);
       power_up(minimum_power_up);
+      $asserton(0, dut);
       if (run_case != "")
         configure(case_params[3], control_override >= 0 ? control_override : case_params[4], margin_twice);
       case (test)
