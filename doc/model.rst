@@ -115,9 +115,18 @@ accident.
        reliability 5 to 7
      - wrong codeword, not erased, one RS symbol in error
    * - gap
-     - second minus best metric exactly 3, best either the sent codeword or
-       one with a single wrong symbol
-     - erased at margin 4, kept at margin 2
+     - the hard decision one bit from the best codeword and three bits from
+       a second one, which differs from it by a weight-4 codeword. The best
+       is the sent codeword or one with a single wrong symbol
+     - second minus best metric exactly 3, corrected, erased at margin 4
+       and kept at margin 2
+
+A hard decision that is already a codeword has no second candidate at
+``NUM_LRP = 2``, so every gap group carries one bit error. The two least
+reliable positions (reliability 0 or 1) lie on the three-bit side, and
+flipping both leaves the Hamming step to reach the second codeword at every
+``NUM_LRP``. The other two bits of the weight-4 codeword are set so that the
+second metric is exactly 3 above the best.
 
 An erased group spoils one symbol in each of up to 12 RS codewords, which lie
 112 original groups apart. The generator keeps a count of the errata that each
@@ -127,6 +136,17 @@ errata. After the lanes are written it runs the whole receiver model and
 compares every delivered codeword with the far end. A codeword with ``2e + f
 <= 30`` must come out as sent, one with ``2e + f = 31`` must be flagged, and
 every target must have exactly its ``(e, f)``.
+
+The generator then checks each property that a case is built for, and
+stops with an error when one does not hold:
+
+- every lane word decodes as its class requires, at every margin of the
+  case;
+- the errata limits of each case and each target of ``workload`` and
+  ``limits`` (below);
+- after writing, the lane files are read back and run through the receiver
+  again, and the result must equal ``expected.hex``, ``counters.hex`` and
+  ``expected_margin2.hex``.
 
 Receiver
 ~~~~~~~~
@@ -206,7 +226,7 @@ group that a delivered codeword needs.
      - 2
      - losses of alignment (7)
 
-Every case assumes ``NUM_LRP = 3`` and ``CONTROL = 3``.
+Every case assumes ``NUM_LRP = 2``, the design's default, and ``CONTROL = 3``.
 
 workload
   Most groups clean, 15% flips, 2.5% ambiguous and 2.5% wrong, with no
@@ -216,7 +236,9 @@ workload
   row.
   An erasure at the end of one of these codewords would spoil the middle of
   a neighbour, so only branch 0 and branch 11 symbols take erasures there and
-  most of the errata are errors. Nothing is uncorrectable.
+  most of the errata are errors. With the target erasures no other codeword
+  exceeds ``2e + f = 24``. Nothing is uncorrectable. The generator requires
+  Chase-corrected, erased and wrong lane words among the groups.
 
 limits
   Exact errata in twelve codewords, checked after generation. Codewords with
@@ -332,5 +354,5 @@ reset are not in the expectations, so a bench that resets must match the
 delivered codewords against ``expected.hex`` by content. The deskew model
 pairs lane words of equal index only, which holds for every case because
 both lanes start with a marker and lose markers on lane 1 alone. No case
-exercises ``NUM_LRP`` other than 3 or ``CONTROL`` other than 3, although the
+exercises ``NUM_LRP`` other than 2 or ``CONTROL`` other than 3, although the
 model takes both (``--num-lrp``, ``--control``).

@@ -126,7 +126,7 @@ Least reliable positions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decoder picks the ``NUM_LRP`` least reliable positions ``p_0 .. p_{K-1}``
-(``K = NUM_LRP``, default 3, accepted 2 to 4). The order is by reliability,
+(``K = NUM_LRP``, default 2, accepted 2 to 4; see `Size`_). The order is by reliability,
 then by bit index: position ``a`` comes before ``b`` when ``rel[a] <
 rel[b]``, or the reliabilities are equal and ``a < b``. ``p_0`` is the least
 reliable.

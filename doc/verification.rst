@@ -6,7 +6,8 @@ checks it only at its ports. It was written from the *Azurite-CFEC
 specification* and the *Azurite-CFEC interface* alone. Stimulus and
 expectations come from the reference model's cases under ``tests/cases``,
 and the bench adds its own reference for the Chase decision of every lane
-word, so that the lane counters can be predicted under any margin.
+word at the design's default ``NUM_LRP`` of 2, so that the lane counters can
+be predicted under any margin.
 
 Testbench
 ---------
@@ -189,7 +190,7 @@ Not covered
   accepted with any erasure count up to the range.
 - ``CONFIG_STATUS`` is not checked while a destination is in reset, nor
   between the read right after a write and the settled value.
-- ``NUM_LRP`` other than 3, overflow of an elastic buffer, counter
+- ``NUM_LRP`` other than 2, overflow of an elastic buffer, counter
   saturation, more than 63 erasures in a codeword and a ``CHASE_MARGIN``
   write that meets a capture on the lane side at an exact phase are not
   exercised.

@@ -194,29 +194,34 @@ class Channel:
         symbol only, else the best is the sent codeword."""
         codeword = chase.encode(info)
 
-        def make_right():
-            while True:
-                a, b, c = self.rng.sample(range(chase.BITS), 3)
-                d = a ^ b ^ c
-                if d not in (a, b, c):
-                    break
-            rel = self.background(low=size + 2, lows=0)
-            split = [0, 0, 0, 0]
-            for _ in range(size):
-                split[self.rng.randrange(4)] += 1
-            for p, value in zip((a, b, c, d), split):
-                rel[p] = value
-            return codeword, rel
-
-        def make_wrong():
-            w = list(self.rng.choice(SYMBOL_WEIGHT4[symbol]))
+        # The hard decision lies one bit (x) from the best codeword and three
+        # bits (y0, y1, z) from the other, which differ by a weight-4 codeword.
+        # y0 and y1 are the two least reliable positions, and flipping both
+        # leaves the Hamming step to correct z, so the other codeword is found
+        # at every NUM_LRP. The background is high enough that any further
+        # candidate costs more than the other codeword.
+        def make():
+            if symbol is None:
+                while True:
+                    a, b, c = self.rng.sample(range(chase.BITS), 3)
+                    d = a ^ b ^ c
+                    if d not in (a, b, c):
+                        break
+                w = [a, b, c, d]
+            else:
+                w = list(self.rng.choice(SYMBOL_WEIGHT4[symbol]))
             self.rng.shuffle(w)
+            x, y0, y1, z = w
             rel = self.background(low=size + 2, lows=0)
-            low = self.rng.randrange(2)
-            rel[w[0]], rel[w[1]] = low, 1 - low
-            high = self.rng.randrange(size + 2)
-            rel[w[2]], rel[w[3]] = high, size + 1 - high
-            return codeword ^ (1 << w[2]) ^ (1 << w[3]), rel
+            rel[y0] = self.rng.randrange(2)
+            rel[y1] = self.rng.randrange(2)
+            rel[x] = self.rng.randrange(2, 8 - size)
+            rel[z] = rel[x] + size - rel[y0] - rel[y1]
+            best = codeword
+            if symbol is not None:
+                for p in w:
+                    best ^= 1 << p
+            return best ^ (1 << x), rel
 
         def accept(results):
             first = results[0]
@@ -228,7 +233,7 @@ class Channel:
                 mask = first.info ^ info
                 right = mask != 0 and (mask & ~(SYMBOL_MASK << (SYMBOL_BITS * symbol))) == 0
             return right and all(x.info == first.info for x in results)
-        return self._draw(make_right if symbol is None else make_wrong, accept)
+        return self._draw(make, accept)
 
 
 # LANE DECODING
@@ -470,8 +475,10 @@ def main(argv):
                     "stimulus of a case directory and writes the output beats that the "
                     "receiver delivers, one 136-bit word per line as in expected.hex.")
     parser.add_argument("case", help="directory with lane0_hard.hex, lane0_rel.hex, lane0_marker.hex and lane 1's")
-    parser.add_argument("--margin", type=int, default=chase.DEFAULT_MARGIN, help="CHASE_MARGIN (default 2)")
-    parser.add_argument("--num-lrp", type=int, default=chase.DEFAULT_LRP, help="NUM_LRP (default 3)")
+    parser.add_argument("--margin", type=int, default=chase.DEFAULT_MARGIN,
+                        help="CHASE_MARGIN (default %d)" % chase.DEFAULT_MARGIN)
+    parser.add_argument("--num-lrp", type=int, default=chase.DEFAULT_LRP,
+                        help="NUM_LRP, 2 to 4 (default %d)" % chase.DEFAULT_LRP)
     parser.add_argument("--control", type=int, default=CONTROL_DEFAULT,
                         help="CONTROL: bit 0 ERASE_EN, bit 1 CORRECT_EN (default 3)")
     parser.add_argument("--out", help="write the beats here instead of standard output")

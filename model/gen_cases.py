@@ -165,11 +165,64 @@ def check_delivery(plan, reception, allow_fail=()):
         raise AssertionError("case %s: %s" % (plan.name, "; ".join(problems)))
 
 
+def check_load(plan, reception, cap, skip=()):
+    for codeword in reception.codewords:
+        e, f = actual_errata(plan, codeword)
+        if codeword.index not in skip and 2 * e + f > cap:
+            raise AssertionError("case %s: codeword %d (e=%d f=%d) above 2e+f = %d" % (
+                plan.name, codeword.index, e, f, cap))
+
+
 def check_skew(plan, lanes, segments):
     markers = [[w.marker for w in lane] for lane in lanes]
     for skew in range(-20, 21):
         if model.deskew(markers[0], markers[1], skew)[0] != segments:
             raise AssertionError("case %s: alignment depends on a lane skew of %d words" % (plan.name, skew))
+
+
+def in_symbol(info, sent, symbol):
+    mask = info ^ sent
+    return mask != 0 and mask & ~(model.SYMBOL_MASK << (model.SYMBOL_BITS * symbol)) == 0
+
+
+def class_holds(kind, sent, result, margin):
+    name = kind[0]
+    if name == "clean":
+        return result.info == sent and not result.erased and not result.corrected
+    if name == "flips":
+        return result.info == sent and not result.erased and result.corrected
+    if name == "ambiguous":
+        return result.erased
+    if name == "wrong":
+        return in_symbol(result.info, sent, kind[1]) and not result.erased and not result.corrected
+    if name == "gap":
+        size, symbol = kind[1], kind[2]
+        right = result.info == sent if symbol is None else in_symbol(result.info, sent, symbol)
+        exact = result.second is not None and result.second.metric - result.best.metric == size
+        return right and exact and result.erased == (margin >= size)
+    raise ValueError(name)
+
+
+def check_classes(plan, lanes):
+    """Every lane word decodes as its class requires, at every margin of the case."""
+    wrong = []
+    for transmitted in range(plan.groups):
+        lane, index = model.lane_of(transmitted)
+        word = lanes[lane][index]
+        kind = plan.kind.get(transmitted, ("clean",))
+        sent = plan.far.info(transmitted)
+        for margin in plan.margins:
+            result = chase.decode(word.hard, word.rel, margin)
+            if not class_holds(kind, sent, result, margin):
+                wrong.append("group %d (%s) at margin %d" % (transmitted, kind[0], margin))
+    if wrong:
+        raise AssertionError("case %s: %d lane words break their class, first %s" % (
+            plan.name, len(wrong), wrong[0]))
+
+
+def errata_positions(plan, codeword):
+    sent = plan.far.codeword(codeword.index)
+    return [p for p in range(rs.N) if codeword.erased[p] or codeword.received[p] != sent[p]]
 
 
 # CASES
@@ -202,15 +255,34 @@ def workload():
     lanes = plan.lanes()
     reception = model.receive(*lanes)
     check_delivery(plan, reception)
+    check_load(plan, reception, CAP - 6, skip=targets)
 
     outcome = []
     for codeword in reception.codewords:
+        got = actual_errata(plan, codeword)
         if codeword.index in targets:
-            got = actual_errata(plan, codeword)
-            if got != targets[codeword.index]:
+            if got != targets[codeword.index] or 2 * got[0] + got[1] != CAP:
                 raise AssertionError("workload: codeword %d has %s" % (codeword.index, got))
+            if min(errata_positions(plan, codeword)) < rs.N - 4 * BRANCHES:
+                raise AssertionError("workload: codeword %d has errata outside its last %d symbols" % (
+                    codeword.index, 4 * BRANCHES))
             outcome.append((codeword.index, got, codeword.result.fail))
-    erased = sum(d.erased for lane in (reception.lane0, reception.lane1) for d in lane)
+    if [index for index, _, _ in outcome] != sorted(wanted):
+        raise AssertionError("workload: targets not delivered back to back")
+
+    # every kind of inner error reaches the RS decoder
+    decisions = (reception.lane0, reception.lane1)
+    corrected = erased = wrong = 0
+    for transmitted in range(plan.groups):
+        lane, index = model.lane_of(transmitted)
+        decision = decisions[lane][index]
+        right = decision.info == plan.far.info(transmitted)
+        corrected += decision.corrected and not decision.erased and right
+        erased += decision.erased
+        wrong += not decision.erased and not right
+    if not corrected or not erased or not wrong:
+        raise AssertionError("workload: %d corrected, %d erased and %d wrong inner codewords" % (
+            corrected, erased, wrong))
     return Case(plan, lanes, reception, {}, erased, outcome)
 
 
@@ -310,6 +382,7 @@ def traffic():
     lanes = plan.lanes()
     reception = model.receive(*lanes)
     check_delivery(plan, reception)
+    check_load(plan, reception, 20)
     corrected = sum(d.corrected for lane in (reception.lane0, reception.lane1) for d in lane)
     return Case(plan, lanes, reception, {}, corrected, [])
 
@@ -324,11 +397,14 @@ def margin():
     second = model.receive(*lanes, margin=2)
     check_delivery(plan, second)
     gaps = sum(1 for kind in plan.kind.values() if kind[0] == "gap")
+    wrong_best = sum(1 for kind in plan.kind.values() if kind[0] == "gap" and kind[2] is not None)
+    if not 0 < wrong_best < gaps:
+        raise AssertionError("margin: %d of %d gap groups have a wrong best codeword" % (wrong_best, gaps))
     for run, value in ((reception, gaps), (second, 0)):
         erased = sum(d.erased for lane in (run.lane0, run.lane1) for d in lane)
         if erased != value:
             raise AssertionError("margin: %d erased, wanted %d" % (erased, value))
-    return Case(plan, lanes, reception, {"expected_margin2.hex": second}, gaps, [])
+    return Case(plan, lanes, reception, {"expected_margin2.hex": (2, second)}, gaps, [])
 
 
 def marker_loss():
@@ -349,6 +425,7 @@ def marker_loss():
     lanes = plan.lanes()
     reception = model.receive(*lanes)
     check_delivery(plan, reception)
+    check_load(plan, reception, 20)
     check_skew(plan, lanes, reception.segments)
     if reception.losses != 1 + len(losses) or reception.drop_align != len(losses):
         raise AssertionError("marker_loss: %d losses, %d cut" % (reception.losses, reception.drop_align))
@@ -381,12 +458,27 @@ def write_case(directory, name, case):
               ["%096x" % chase.pack_rel(w.rel) for w in lane])
         write(os.path.join(directory, "lane%d_marker.hex" % index), name, ["%x" % int(w.marker) for w in lane])
     write(os.path.join(directory, "expected.hex"), name, ["%034x" % w for w in model.expected_words(reception)])
-    for filename, other in case.others.items():
+    for filename, (_, other) in case.others.items():
         write(os.path.join(directory, filename), name, ["%034x" % w for w in model.expected_words(other)])
     margin = max(plan.margins)
     params = [len(lanes[0]), len(lanes[1]), len(reception.codewords), margin, model.CONTROL_DEFAULT, case.value]
     write(os.path.join(directory, "params.hex"), name, ["%x" % v for v in params])
     write(os.path.join(directory, "counters.hex"), name, ["%x" % v for v in model.counters(reception)])
+
+
+def check_files(directory, name, case):
+    """Runs the receiver again on the lane files as written and compares with
+    the expectations as written."""
+    lanes = model.read_lanes(directory)
+    params = model.read_hex(os.path.join(directory, "params.hex"))
+    runs = [("expected.hex", params[3])] + [(f, margin) for f, (margin, _) in case.others.items()]
+    for filename, margin in runs:
+        reception = model.receive(*lanes, margin=margin, control=params[4])
+        if model.expected_words(reception) != model.read_hex(os.path.join(directory, filename)):
+            raise AssertionError("case %s: %s differs from the lane files" % (name, filename))
+        if filename == "expected.hex" and (
+                model.counters(reception) != model.read_hex(os.path.join(directory, "counters.hex"))):
+            raise AssertionError("case %s: counters.hex differs from the lane files" % name)
 
 
 def main(argv):
@@ -397,7 +489,9 @@ def main(argv):
     args = parser.parse_args(argv)
     for name in args.cases or CASES:
         case = CASES[name]()
+        check_classes(case.plan, case.lanes)
         write_case(os.path.join(args.out, name), name, case)
+        check_files(os.path.join(args.out, name), name, case)
         results = [c.result for c in case.reception.codewords]
         print("%-12s %6d groups %4d codewords %3d uncorrectable %4d symbols corrected  "
               "losses %d  value %d" % (name, case.plan.groups, len(results), sum(r.fail for r in results),

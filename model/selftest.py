@@ -378,18 +378,22 @@ def check_chase(t, count):
     t.check("some candidate always decodes", decodes == 0)
     t.check("Chase equals brute-force reference (%d words)" % count, differ == 0, "%d differ" % differ)
 
-    # two weight-2 patterns three apart in metric, erased at margin 3 but not at 2
+    # Best one bit away, the other codeword of a weight-4 difference three bits
+    # away and 3 higher in metric, so erased at margin 3 but not at 2. Flipping
+    # y0 and y1 reaches it at every NUM_LRP.
     info = rng.getrandbits(chase.INFO_BITS)
     codeword = chase.encode(info)
-    a, b, c = 3, 5, 6
-    d = a ^ b ^ c
+    x, y0, y1, z = 3, 6, 0, 5
     rel = [7] * chase.BITS
-    rel[a], rel[b], rel[c], rel[d] = 2, 2, 0, 1
-    hard = codeword ^ (1 << a) ^ (1 << b)
-    kept = chase.decode(hard, rel, 2)
-    erased = chase.decode(hard, rel, 3)
-    t.check("margin compares second minus best", not kept.erased and erased.erased and
-            kept.second.metric - kept.best.metric == 3)
+    rel[x], rel[y0], rel[y1], rel[z] = 2, 0, 1, 4
+    hard = codeword ^ (1 << x)
+    ok = True
+    for num_lrp in range(2, 5):
+        kept = chase.decode(hard, rel, 2, num_lrp)
+        erased = chase.decode(hard, rel, 3, num_lrp)
+        ok &= kept.info == info and not kept.erased and erased.erased
+        ok &= kept.second.metric - kept.best.metric == 3
+    t.check("margin compares second minus best", ok)
 
 
 def main(argv):

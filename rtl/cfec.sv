@@ -1,6 +1,6 @@
 // Receive FEC decoder of one 100G flow: Chase inner decoding per lane, deskew, deinterleaver and RS(544,514) with erasures.
 module cfec #(
-  parameter int NUM_LRP = 3
+  parameter int NUM_LRP = 2
 ) (
   input  logic         lane0_clk,
   input  logic         lane0_rst_n,

@@ -1,6 +1,6 @@
 // One line lane: input registers, Chase decoder, elastic buffer write side, configuration copy and counters.
 module cfec_lane #(
-  parameter int NUM_LRP = 3
+  parameter int NUM_LRP = 2
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -3,7 +3,7 @@ package cfec_tb_pkg;
 
   // DESIGN CONSTANTS
 
-  localparam int NUM_LRP = 3;             // matches the design's default
+  localparam int NUM_LRP = 2;             // matches the design's default
   localparam int BEATS = 43;              // output beats per codeword
   localparam int PAYLOAD_BITS = 5140;     // 514 info symbols of 10 bits
   localparam int FRAME_WORDS = 68;        // lane codewords between markers
