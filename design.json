@@ -69,7 +69,7 @@
   "model": "model/cfec_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/cfec.mk", "sdc": ["flow/cfec_func.sdc"]},
+  "flow": {"config": "flow/cfec.mk", "sdc": ["flow/cfec_func.sdc", "flow/cfec_shift.sdc"]},
   "goal": {"figure": "bench_out_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": [
     "FPGA multichannel HDLC transceiver with Hamming coding, section on Hamming code",

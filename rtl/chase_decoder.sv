@@ -1,6 +1,6 @@
 // Chase decoder for the extended Hamming(128,120) code, one codeword per cycle in four pipeline stages.
 module chase_decoder #(
-  parameter int NUM_LRP = 3
+  parameter int NUM_LRP = 2
 ) (
   input  logic         clk,
   input  logic         reset,

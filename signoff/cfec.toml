@@ -19,6 +19,27 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# Ports that the specification gives no budget: the clocks and asynchronous
+# resets in functional mode, and every port in shift mode, where the tester
+# drives and strobes on scan_clk with 2.0 ns in and out.
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["flow/cfec_func.sdc"]

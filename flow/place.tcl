@@ -1,0 +1,42 @@
+set stage_input $::env(BUILD)/2_floorplan.odb
+source flow/open.tcl
+
+# PORT BUFFERS
+
+# Synthesis buffers go, so that placement sees the real nets. Every port that
+# switches gets its own buffer. buffer_ports skips the mode pins, which the
+# SDC holds constant, so those get theirs by hand.
+remove_buffers
+buffer_ports -inputs -outputs
+foreach name {test_mode scan_en} {
+  insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_buffer
+}
+
+# GLOBAL PLACEMENT
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+write_db $::env(BUILD)/3_1_global_place.odb
+
+# REPAIR
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+write_db $::env(BUILD)/3_2_repair_design.odb
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
+
+# DETAILED PLACEMENT
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Buffers and resized cells from this stage get their supply pins.
+global_connect
+
+source flow/report_place.tcl
+
+write_db $::env(STAGE_OUTPUT)
