@@ -773,8 +773,43 @@ Size
 ----
 
 The plan started from about 50,000 instances. ``NUM_LRP`` changes only the
-Chase decoders, and throughput does not depend on it. The first synthesis
-count is recorded here and in ``runs/``.
+Chase decoders, and throughput does not depend on it. At the first
+synthesis the design counted 149,044 cells at ``NUM_LRP`` = 3 and 134,406
+at 2 (runs r01 and r02), so the default is 2, the value nearest the plan.
+
+.. list-table:: Cells per unit at NUM_LRP = 2 (run r02)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``rs_key_equation``
+     - 34,212
+   * - ``rs_chien``
+     - 32,183
+   * - ``rs_syndrome``
+     - 15,227
+   * - ``rs_codeword_buffer``
+     - 14,061
+   * - ``chase_decoder`` (x2)
+     - 11,226 and 11,586
+   * - ``deinterleaver``
+     - 4,647
+   * - ``rs_forney``
+     - 2,609
+   * - ``rs_gearbox``
+     - 1,966
+   * - ``lane_frontend`` (x2)
+     - 1,032 each
+   * - counters, ring, deskew, buffers' control and the rest
+     - 4,600
+
+The count includes one inverter per flip-flop, because the flip-flop used
+has only an inverted output. The 12-symbol parallelism that the throughput
+needs sets the size of the RS units: the key equation has 61 elements of two
+GF(2^10) multipliers, and the search evaluates 61 coefficients at 12
+positions a cycle. The planned size is therefore corrected to about
+135,000 cells at ``NUM_LRP`` = 2. The locked planned size of 100,000 cells
+allows 150,000 synthesized cells, buffers and ties aside.
 
 
 Internal interfaces

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at SS with the SDC of
+the mode, in ps. Before the clock tree, clocks are ideal and parasitics are
+placement estimates. Area is the synthesized cell area; the core outline is
+in the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - r01
+     - d9f3302 (NUM_LRP 3 in a scratch copy)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 149,044
+     - 19,407
+     - ``r01_num_lrp.rst``
+   * - r02
+     - d9f3302
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 134,406
+     - 17,940
+     - ``r01_num_lrp.rst``
+   * - r03
+     - b0bcbb7
+     - placement
+     - +5.4
+     - 0
+     - +24.2 (ideal)
+     -
+     -
+     - 134,406
+     - 17,940
+     - ``r03_first_placement.rst``
