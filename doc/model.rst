@@ -110,6 +110,10 @@ accident.
      - two bits of a weight-4 codeword flipped, all four at reliability 0
        to 2
      - erased, data either codeword
+   * - ambiguous wrong
+     - as ambiguous, with the weight-4 codeword inside the info bits of one
+       symbol
+     - erased, data the other codeword, so that one RS symbol is wrong
    * - wrong
      - a weight-4 codeword added whose info bits lie in one symbol, at
        reliability 5 to 7
@@ -144,6 +148,8 @@ stops with an error when one does not hold:
   case;
 - the errata limits of each case and each target of ``workload`` and
   ``limits`` (below);
+- the last three codewords of ``limits`` are corrected with at least 28
+  roots in info symbols, and every root has a value that is not zero;
 - after writing, the lane files are read back and run through the receiver
   again, and the result must equal ``expected.hex``, ``counters.hex`` and
   ``expected_margin2.hex``.
@@ -241,10 +247,14 @@ workload
   Chase-corrected, erased and wrong lane words among the groups.
 
 limits
-  Exact errata in twelve codewords, checked after generation. Codewords with
-  many erasures sit in the first and last three of the case, where branch 0
-  and branch 11 erasures put their other symbols outside the delivered
-  codewords. The rest sit where their few erasures spoil no target.
+  Exact errata in ten codewords, checked after generation. Codewords with
+  many erasures sit in the first and last three of the case. Their erasures
+  take branches 0 and 1 at the start and branches 10 and 11 at the end,
+  info symbols first, so that most of their other symbols fall outside the
+  delivered codewords and the roots take two lanes. These erasures are of
+  the ambiguous wrong class, so every root of codewords 33 to 35 changes its
+  symbol and their corrections fill a correction set with 29 or 30 values
+  that are not zero. The rest sit where their few erasures spoil no target.
 
   .. list-table::
      :header-rows: 1
@@ -297,7 +307,7 @@ limits
   Thirty erasures fix a codeword on their own, so ``e = 1, f = 30`` is always
   delivered as the codeword that agrees with the other 514 symbols, with no
   flag. The other codewords carry flips and the erasures that the targets
-  spread (at most 11 in one codeword).
+  spread (up to 25 in codewords 3, 4, 31 and 32, all on right symbols).
 
 traffic
   Light errors (8% flips, 1% ambiguous, 1% wrong), at most ``2e + f = 20``

@@ -108,8 +108,8 @@ Runs
    * - ``limits``
      - limits
      - lanes at -200 and +200 ppm, lane 1 25 ns late, back-pressure
-     - statuses at and beyond the correction limit, counters equal to the
-       model's
+     - statuses at and beyond the correction limit, codewords with 28 to 30
+       corrections that all change a symbol, counters equal to the model's
    * - ``stall``
      - traffic
      - ``out_ready`` low for 300 cycles from the first beat of the sixth
@@ -130,15 +130,18 @@ Runs
        core counters restart
    * - ``ring_reset``
      - margin
-     - margin 4 and ``CONTROL`` 00 before traffic. An early ring reset,
-       margin 4 and ``CONTROL`` 00 written again 700 ns later, then a second
-       ring reset once codewords are delivered. Each reset has a write
-       inside it and a read at ``E3``
+     - margin 4 and ``CONTROL`` 00 before traffic. A ring reset of 200
+       cycles, with both lanes reset inside it and traffic starting before
+       it ends. Margin 4 and ``CONTROL`` 00 written again 700 ns after it,
+       then a second ring reset of 64 cycles once codewords are delivered.
+       Each ring reset has a write inside it and a read at ``E3``
      - reset values read at ``E3``, no codeword lost. Before the second
        reset every codeword has no erasures and uncorrected data within the
        expected corrected count. After it, data are corrected and every
        erasure count lies within the range that the lanes' margins give.
-       ``LANEn_ERASED`` shows the lanes back at margin 2 between the resets
+       ``LANEn_ERASED`` shows both lanes at margin 2 from their release
+       until the rewrite, with at least two words on each lane that tell
+       margin 2 from 4 while the ring is still in reset
    * - ``all_resets``
      - traffic
      - Verilator's random initial values, all four resets low from time 0
@@ -175,8 +178,37 @@ Runs
        write and set once settled, snapshots during lane and core resets, a
        ring reset with a read at ``E3``
 
+The lanes in ``ring_reset`` leave their reset while the ring is still in
+reset. The masters then hold their reset values and no capture can start, so
+the lanes must keep margin 2, although margin 4 was delivered before. A lane
+that took the held configuration without a capture would decode those words
+at margin 4.
+
 Every run has a watchdog of 60 us of simulated time. Together the twelve
 runs take about 6 s. A missing or short case file fails the run.
+
+Mutant check
+------------
+
+Two draws of the sign-off mutant check shaped the cases and runs:
+
+- A stuck beat bit in one entry of a correction set moves a correction to
+  another beat. It shows only when a codeword fills that entry with a value
+  that is not zero, so the limits case has three codewords with 29 or 30
+  corrections in info symbols, each of which changes its symbol.
+- A lane copy of ``CHASE_MARGIN`` that follows the holding register outside
+  a capture differs from a correct one only while the ring is in reset.
+  ``ring_reset`` covers this for both lanes.
+
+One draw cannot be caught by any input: bit 3 of the erasure count held in
+the skid buffer at the Forney input, stuck at 0. The count is used only on
+end items. Forney stalls only after the correction set has taken an end
+item, and the six pipeline registers then hold every item that has come
+since, so the skid buffer takes at most the seventh. An end item in the
+skid buffer therefore belongs to a codeword with at most six roots. Every
+step of the key equation keeps the erasure locator as a factor of
+``Lambda``, so a codeword has at least ``min(f, 30)`` roots, and that end
+item has ``f <= 6``. Its bit 3 is always 0.
 
 Not covered
 -----------
@@ -190,6 +222,12 @@ Not covered
   accepted with any erasure count up to the range.
 - ``CONFIG_STATUS`` is not checked while a destination is in reset, nor
   between the read right after a write and the settled value.
+- Only the lanes are reset inside a ring reset. The core's copy of
+  ``CONTROL`` is not checked in the same way, which would need a core reset
+  inside a ring reset ahead of the first delivered codeword.
+- Counted back from a codeword's last correction, the 16th and earlier
+  corrections lie in beats 0 to 31 in every case, and some of them see only
+  one value of other beat or lane bits.
 - ``NUM_LRP`` other than 2, overflow of an elastic buffer, counter
   saturation, more than 63 erasures in a codeword and a ``CHASE_MARGIN``
   write that meets a capture on the lane side at an exact phase are not

@@ -18,6 +18,7 @@ module cfec_tb;
   localparam real CONTROL_SETTLE = 400.0;  // ns from CONTROL captured to a codeword decoded with it
   localparam int IDLE_END = 2000;          // core cycles without out_valid that end a run
   localparam int STALL_CYCLES = 300;
+  localparam int RING_RESET_LONG = 200;    // ring cycles, ends about 420 ns into traffic in ring_reset
 
   int lane_ppm [2] = '{0, 0};
   int far_ppm = 0;
@@ -1174,21 +1175,22 @@ module cfec_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // A ring reset of 64 cycles with a write inside it, which must not reach the register. Returns
-  // at the falling edge before E2, so the next frame starts at E3.
-  task automatic pulse_ring_reset();
+  // A ring reset with a write inside it, which must not reach the register. Returns at the falling
+  // edge before E2, so the next frame starts at E3.
+  task automatic pulse_ring_reset(int cycles);
     real asserted;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     asserted = $realtime;
-    note("ring reset for 64 cycles");
+    note($sformatf("ring reset for %0d cycles", cycles));
     repeat (8)
       @(negedge ring_clk);
     ring_access_in_reset(CMD_WRITE, REG_CHASE_MARGIN, 8'h07);
-    repeat (50)
+    while ($realtime < asserted + real'(cycles) * RING_PERIOD - 1.0)
       @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    if ($realtime - asserted < 64.0 * RING_PERIOD - 0.01 || $realtime - asserted > 64.0 * RING_PERIOD + 0.01)
+    if ($realtime - asserted < real'(cycles) * RING_PERIOD - 0.01
+        || $realtime - asserted > real'(cycles) * RING_PERIOD + 0.01)
       fail($sformatf("bench: ring reset lasted %0.1f ns", $realtime - asserted));
     @(negedge ring_clk);
   endtask
@@ -1503,20 +1505,37 @@ module cfec_tb;
                      value, status));
   endtask
 
-  // Lanes at margin 4 with ERASE_EN and CORRECT_EN clear. An early ring reset puts the lanes back
-  // to margin 2 for a while, until margin 4 and CONTROL 00 are written again. A second ring reset
-  // while codewords are delivered puts the core back to 03. The erasure count of every codeword
-  // shows the margins that its lane words were decoded with.
+  // Lanes at margin 4 with ERASE_EN and CORRECT_EN clear. Both lanes are reset inside a long ring
+  // reset and traffic starts before the ring leaves it, so the lanes decode at margin 2, their reset
+  // value, until margin 4 and CONTROL 00 are written again. A second ring reset while codewords are
+  // delivered puts the core back to 03. The erasure count of every codeword shows the margins that
+  // its lane words were decoded with.
   task automatic traffic_ring_reset();
     real settled;
+    real ring_reset_start;
+    real ring_reset_end;
     int telling;
+    int telling_in_reset [2];
     int low;
     int high;
     phase = RAW;
-    start_traffic();
-    repeat (20)
-      @(negedge ring_clk);
-    pulse_ring_reset();
+    ring_reset_start = $realtime;
+    fork
+      pulse_ring_reset(RING_RESET_LONG);
+      begin
+        repeat (20)
+          @(negedge ring_clk);
+        fork
+          pulse_lane_reset(0, 64);
+          pulse_lane_reset(1, 64);
+        join
+        // no codeword may be lost to these resets
+        skip_permits = 0;
+        #300.0;
+        start_traffic();
+      end
+    join
+    ring_reset_end = $realtime;
     ring_read_at_e3(REG_CHASE_MARGIN, 8'h02);
     ring_expect(REG_CONTROL, 8'h03);
     wait_config_status(300.0);
@@ -1527,7 +1546,7 @@ module cfec_tb;
 
     while (delivered < 3)
       @(negedge core_clk);
-    pulse_ring_reset();
+    pulse_ring_reset(64);
     phase = MIXED;
     ring_read_at_e3(REG_CONTROL, 8'h03);
     ring_expect(REG_CHASE_MARGIN, 8'h02);
@@ -1544,15 +1563,23 @@ module cfec_tb;
     if (settled_changes == 0)
       fail("no corrected codeword delivered after the ring reset");
     telling = 0;
-    for (int n = 0; n < 2; n++)
+    for (int n = 0; n < 2; n++) begin
+      telling_in_reset[n] = 0;
       for (int i = 0; i < taken_word[n].size(); i++) begin
         margin_range(n, taken_time[n][i], low, high);
-        if (low == 2 && high == 2 && lane_gap[n][taken_word[n][i]] inside {[3:4]})
+        if (low == 2 && high == 2 && lane_gap[n][taken_word[n][i]] inside {[3:4]}) begin
           telling++;
+          if (taken_time[n][i] > ring_reset_start && taken_time[n][i] < ring_reset_end)
+            telling_in_reset[n]++;
+        end
       end
-    note($sformatf("%0d lane words decoded at margin 2 would be erased at margin 4", telling));
+    end
+    note($sformatf("%0d lane words decoded at margin 2 would be erased at margin 4, %0d and %0d of them during the ring reset",
+                   telling, telling_in_reset[0], telling_in_reset[1]));
     if (telling < 2)
       fail("too few lane words tell margin 2 from margin 4 after the ring reset");
+    if (telling_in_reset[0] < 2 || telling_in_reset[1] < 2)
+      fail("too few lane words tell margin 2 from margin 4 during the ring reset");
   endtask
 
   // Lane 1 leads, and the receiver starts after lane 1's marker but before lane 0's, so the first
@@ -1801,7 +1828,7 @@ module cfec_tb;
     // a ring reset returns the masters to their reset values
     ring_write(REG_CONTROL, 8'h01);
     ring_write(REG_CHASE_MARGIN, 8'h11);
-    pulse_ring_reset();
+    pulse_ring_reset(64);
     ring_access(CMD_READ, 6'd0, REG_CONTROL, 8'h00, 8'h00, value, status);
     if (status !== 8'h01 || value !== 8'h03)
       fail($sformatf("read at E3 after the ring reset gives CONTROL %02h, status %02h", value, status));
