@@ -391,7 +391,7 @@ module rs_codeword_buffer (
   logic         mask_high;
   logic [11:0]  mask_status;
 
-  assign out_take   = mask_valid & (queue_count != '0) & (!out_valid | out_ready);
+  assign out_take   = mask_valid & (queue_count != '0) & !skid_valid;
   assign mask_load  = front_valid & (!mask_valid | out_take);
   assign front_done = mask_load & (mask_beat == 6'(LAST_BEAT));
   assign queue_pop  = out_take & (mask_high | mask_last);
@@ -427,22 +427,58 @@ module rs_codeword_buffer (
 
   // OUTPUT
 
+  // A skid register takes the beat that meets a low out_ready, so out_ready
+  // reaches only the output stage and never the mask, queue or correction
+  // sets behind it, which keeps its 450 ps input budget to a few gates.
   logic         out_clk;
+  logic         skid_clk;
   logic         last_taken;
-
-  cfec_clock_gate u_out_gate (.clk(clk), .enable(out_take | reset), .scan_en(scan_en), .gated_clk(out_clk));
+  logic         out_free;
+  logic         out_load;
+  logic         skid_load;
+  logic         skid_valid;
+  logic [119:0] beat_out;
+  logic [119:0] skid_data;
+  logic         skid_first;
+  logic         skid_last;
+  logic [11:0]  skid_status;
 
   // beat 42 ends at symbol 513, its lanes 10 and 11 carry parity
+  assign beat_out  = {mask_last ? 20'b0 : head_beat[119:100], head_beat[99:0]} ^ mask;
+  assign out_free  = !out_valid | out_ready;
+  assign out_load  = (out_take | skid_valid) & out_free;
+  assign skid_load = out_take & !out_free;
+
+  cfec_clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
+
+  always_ff @(posedge skid_clk) begin
+    skid_data   <= beat_out;
+    skid_first  <= mask_first;
+    skid_last   <= mask_last;
+    skid_status <= mask_status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      skid_valid <= 1'b0;
+    else if (skid_load)
+      skid_valid <= 1'b1;
+    else if (out_free)
+      skid_valid <= 1'b0;
+  end
+
+  cfec_clock_gate u_out_gate (.clk(clk), .enable(out_load | reset), .scan_en(scan_en), .gated_clk(out_clk));
+
   always_ff @(posedge out_clk) begin
-    out_data <= {mask_last ? 20'b0 : head_beat[119:100], head_beat[99:0]} ^ mask;
+    out_data <= skid_valid ? skid_data : beat_out;
     if (reset) begin
       out_first  <= 1'b0;
       out_last   <= 1'b0;
       out_status <= '0;
     end else begin
-      out_first  <= mask_first;
-      out_last   <= mask_last;
-      out_status <= mask_status;
+      out_first  <= skid_valid ? skid_first : mask_first;
+      out_last   <= skid_valid ? skid_last : mask_last;
+      out_status <= skid_valid ? skid_status : mask_status;
     end
   end
 
@@ -450,7 +486,7 @@ module rs_codeword_buffer (
     if (reset)
       out_valid <= 1'b0;
     else
-      out_valid <= out_take | (out_valid & !out_ready);
+      out_valid <= out_load | (out_valid & !out_ready);
   end
 
   assign last_taken = out_valid & out_ready & out_last;
