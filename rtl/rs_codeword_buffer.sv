@@ -324,6 +324,7 @@ module rs_codeword_buffer (
   logic [119:0] head_beat;
   logic         queue_pop;
   logic         out_take;
+  logic         skid_valid;     // the output stage holds a second beat
   logic [QUEUE_WORDS-1:0][239:0] queue_word;
 
   assign capture_data = pending_bank ? ram1_read_data[239:0] : ram0_read_data[239:0];
@@ -436,7 +437,6 @@ module rs_codeword_buffer (
   logic         out_free;
   logic         out_load;
   logic         skid_load;
-  logic         skid_valid;
   logic [119:0] beat_out;
   logic [119:0] skid_data;
   logic         skid_first;
