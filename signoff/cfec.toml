@@ -48,6 +48,53 @@ sdc = ["flow/cfec_func.sdc"]
 name = "shift"
 sdc = ["flow/cfec_shift.sdc"]
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["lane0_rst_n", "lane1_rst_n", "core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_buffer.write_gray", "u_lane0.u_buffer.write_binary[6]", "u_lane0.u_buffer.read_gray", "u_lane0.u_buffer.read_binary[6]",
+        "u_lane1.u_buffer.write_gray", "u_lane1.u_buffer.write_binary[6]", "u_lane1.u_buffer.read_gray", "u_lane1.u_buffer.read_binary[6]"]
+modes = ["func"]
+reason = "elastic buffer Gray pointers, one step a clock; synthesis shares each pointer's top bit with its binary count, which is the same bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.q", "u_lane0_reset_sync.u_sync.q", "u_lane1_reset_sync.u_sync.q"]
+modes = ["func"]
+reason = "each side of an elastic buffer sees the other side's synchronized reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.lane0_config_request", "u_ring.u_registers.lane1_config_request", "u_ring.u_registers.core_config_request",
+        "u_lane0.u_config.ack", "u_lane1.u_config.ack", "u_core.u_config.ack"]
+modes = ["func"]
+reason = "four-phase configuration request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.lane0_snapshot_request", "u_lane0.u_counters.snapshot_ack", "u_lane1.u_counters.snapshot_ack", "u_core.u_counters.snapshot_ack"]
+modes = ["func"]
+reason = "four-phase counter snapshot request and acknowledge; the three destinations share one request register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.lane0_config_bus", "u_ring.u_registers.lane1_config_bus", "u_ring.u_registers.core_config_bus"]
+modes = ["func"]
+reason = "the holding register stays still while the request is high, and the destination captures it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.u_counters.bank", "u_lane0.u_counters.bank_in_reset", "u_lane1.u_counters.bank", "u_lane1.u_counters.bank_in_reset",
+        "u_core.u_counters.bank", "u_core.u_counters.bank_in_reset"]
+modes = ["func"]
+reason = "a bank changes only on a snapshot request and is read by the ring after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
