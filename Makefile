@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-THREADS   ?= 4
+THREADS   ?= 8
 
 include flow/cfec.mk
 
@@ -21,6 +21,10 @@ export ASPECT_RATIO UTILIZATION SCAN_GROWTH ROUTED_GROWTH CORE_MARGIN MACRO_HALO
 export PIN_LAYER_NS PIN_LAYER_EW MIN_LAYER MAX_LAYER TAP_DISTANCE
 export PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M7_WIDTH
 export PLACE_DENSITY SETUP_MARGIN TNS_PERCENT
+export SCAN_CHAINS SCAN_BUFFER
+export CORNERS CLOCK_VT CLOCK_LEF SLOW_LIBS FAST_LIBS SDC_SHIFT CLOCK_LAYERS CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN
+export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN FILL_CELLS
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -28,12 +32,23 @@ SYNTH_SETTINGS     = DESIGN PLATFORM_DIR VT_TAGS DONT_USE TIE_HI TIE_LO ABC_SCRI
 FLOORPLAN_SETTINGS = SITE ASPECT_RATIO UTILIZATION SCAN_GROWTH ROUTED_GROWTH CORE_MARGIN MACRO_HALO PIN_CHANNEL WINDOW_WIDTH \
                      PIN_LAYER_NS PIN_LAYER_EW MIN_LAYER MAX_LAYER TAP_DISTANCE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M7_WIDTH
 PLACE_SETTINGS     = DONT_USE PLACE_DENSITY SETUP_MARGIN TNS_PERCENT
+SCAN_SETTINGS      = SCAN_CHAINS SCAN_BUFFER
+CTS_SETTINGS       = CORNERS CLOCK_VT CLOCK_LAYERS CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                     MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN ROUTE_ADJUSTMENT
+ROUTE_SETTINGS     = LAYER_ADJUSTMENTS ROUTE_ITERATIONS
+ECO_SETTINGS       = ECO_SETUP_MARGIN HOLD_MARGIN TNS_PERCENT
+FINAL_SETTINGS     = FILL_CELLS
 
-.PHONY: synth floorplan place check-floorplan early ci-flow ci-signoff four-state cell-mix
+.PHONY: synth floorplan place scan cts route eco final views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/final.gds
 
 # CHECKSUMS
 
@@ -55,7 +70,22 @@ $(BUILD)/floorplan.sum: $(BUILD)/1_synth.odb FORCE
 	$(call checksum, sha256sum $(BUILD)/synth.v $(REPORTS)/synth_units.txt flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl; $(call settings,$(FLOORPLAN_SETTINGS)))
 
 $(BUILD)/place.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call checksum, cat $(BUILD)/floorplan.sum; sha256sum flow/open.tcl flow/place.tcl flow/report_place.tcl $(SDC_FUNC); $(call settings,$(PLACE_SETTINGS)))
+	$(call checksum, cat $(BUILD)/floorplan.sum; sha256sum flow/open.tcl flow/place.tcl flow/scan_flops.tcl flow/report_place.tcl $(SDC_FUNC); $(call settings,$(PLACE_SETTINGS)))
+
+$(BUILD)/scan.sum: $(BUILD)/3_place.odb FORCE
+	$(call checksum, cat $(BUILD)/place.sum; sha256sum flow/open.tcl flow/scan.tcl; $(call settings,$(SCAN_SETTINGS)))
+
+$(BUILD)/cts.sum: $(BUILD)/3_scan.odb FORCE
+	$(call checksum, cat $(BUILD)/scan.sum; sha256sum flow/load.tcl flow/cts.tcl flow/cts_shift.tcl $(SDC_FUNC) $(SDC_SHIFT); $(call settings,$(CTS_SETTINGS)))
+
+$(BUILD)/route.sum: $(BUILD)/4_cts.odb FORCE
+	$(call checksum, cat $(BUILD)/cts.sum; sha256sum flow/route.tcl; $(call settings,$(ROUTE_SETTINGS)))
+
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb FORCE
+	$(call checksum, cat $(BUILD)/route.sum; sha256sum flow/extract.tcl flow/eco.tcl; $(call settings,$(ECO_SETTINGS)))
+
+$(BUILD)/final.sum: $(BUILD)/6_eco.odb FORCE
+	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/final.tcl flow/stream.py; $(call settings,$(FINAL_SETTINGS)))
 
 FORCE:
 
@@ -64,6 +94,16 @@ FORCE:
 $(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gzip -dc $< > $@.tmp && mv $@.tmp $@
+
+# The kit's clock gate loses its clock arc in the timer once SE is held at 1,
+# so the stages after placement read SEQ files without that arc's condition.
+$(LIB_CACHE)/seq/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /combinational_fall;/ { next } { print; previous = $$0 }' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "no clock gate arc found in $<"; exit 1; fi
+	mv $@.tmp $@
+
+CORNER_LIBS = $(filter $(LIB_CACHE)/%,$(SLOW_LIBS) $(FAST_LIBS))
 
 # STAGES
 
@@ -86,21 +126,97 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sum | $(BUILD)/2_floorplan.odb
 	mv $@.tmp $@
 	@head -9 $(REPORTS)/3_place_timing.txt
 
+$(BUILD)/3_scan.odb: $(BUILD)/scan.sum | $(BUILD)/3_place.odb
+	STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/scan.tcl > $(LOGS)/3_scan.log 2>&1 || { tail -20 $(LOGS)/3_scan.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(REPORTS)/scan_chains.txt
+
+# The functional trees first, then scan_clk to the muxes and hold in shift mode.
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum | $(BUILD)/3_scan.odb $(CORNER_LIBS)
+	STAGE_OUTPUT=$(BUILD)/4_1_cts.odb.tmp $(OPENROAD) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1 || { tail -20 $(LOGS)/4_1_cts.log; exit 1; }
+	mv $(BUILD)/4_1_cts.odb.tmp $(BUILD)/4_1_cts.odb
+	STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/cts_shift.tcl > $(LOGS)/4_2_cts_shift.log 2>&1 || { tail -20 $(LOGS)/4_2_cts_shift.log; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sum | $(BUILD)/4_cts.odb $(CORNER_LIBS)
+	STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	mv $@.tmp $@
+
+# Timing repair on the routed design with its extracted parasitics, then
+# routing of the nets that changed.
+$(BUILD)/6_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
+	STAGE_OUTPUT=$(BUILD)/5_route.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 || { tail -20 $(LOGS)/6_extract.log; exit 1; }
+	mv $(BUILD)/5_route.spef.tmp $(BUILD)/5_route.spef
+	STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
+	mv $@.tmp $@
+
+# The database and DEF are written before any extraction, which would drop the router's patches.
+$(BUILD)/final.gds: $(BUILD)/final.sum | $(BUILD)/6_eco.odb
+	STAGE_OUTPUT=$(BUILD)/final.odb.tmp $(OPENROAD) flow/final.tcl > $(LOGS)/7_final.log 2>&1 || { tail -20 $(LOGS)/7_final.log; exit 1; }
+	mv $(BUILD)/final.def.tmp $(BUILD)/final.def
+	mv $(BUILD)/final.v.tmp $(BUILD)/final.v
+	mv $(BUILD)/final.odb.tmp $(BUILD)/final.odb
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layout_def=$(BUILD)/final.def -rd gds=$@.tmp \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd top=$(DESIGN) \
+	  -r flow/stream.py > $(LOGS)/7_stream.log 2>&1 || { tail -20 $(LOGS)/7_stream.log; exit 1; }
+	mv $@.tmp $@
+
+# HAND-OFF VIEWS
+
+VIEWS = $(BUILD)/views
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	$(OPENROAD) flow/views.tcl > $(LOGS)/8_views.log 2>&1 || { tail -20 $(LOGS)/8_views.log; exit 1; }
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOGS)/8_views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@ls -l $(VIEWS)
+
 # CHECKS
 
 check_floorplan = $(OPENROAD) scripts/check_floorplan.tcl
-early_signoff = signoff run signoff/cfec.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
+early_signoff = signoff run signoff/cfec.toml --early $(BUILD)/3_scan.odb --out build/signoff/early -j $(THREADS)
 
-check-floorplan: place
+check-floorplan: scan
 	$(check_floorplan)
 
-early: place
+early: scan
 	$(early_signoff)
 
 # Both checks judge the database that this run placed, whatever changes in the tree meanwhile.
-ci-flow: place
+ci-flow: scan
 	$(check_floorplan)
 	$(early_signoff)
+
+# SIGN-OFF
+
+# The whole run, then the project's own scripts on the routed database with
+# sign-off's parasitics. Every check runs, and the target fails if any failed.
+SIGNOFF_OUT = build/signoff/cfec
+SPEF_DIR    = $(SIGNOFF_OUT)/parasitics
+own_check   = { $(1); } > $(LOGS)/9_$(2).log 2>&1 && echo "PASS $(2)" || { echo "FAIL $(2), see $(LOGS)/9_$(2).log"; failed=1; }
+
+signoff: final
+	@failed=0; \
+	signoff run signoff/cfec.toml --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	for corner in SS FF; do \
+	  for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    $(call own_check,ODB=$(BUILD)/final.odb SDC=$$sdc CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/clock_tree.tcl,clock_tree_$${mode}_$$corner); \
+	  done; \
+	  $(call own_check,ODB=$(BUILD)/final.odb SDC=$(SDC_FUNC) CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/gray_bus.tcl,gray_bus_$$corner); \
+	done; \
+	$(call own_check,ODB=$(BUILD)/final.odb $(OPENROAD) scripts/cell_mix.tcl,cell_mix); \
+	$(call own_check,FLOORPLAN_DB=$(BUILD)/final.odb $(check_floorplan),check_floorplan); \
+	$(call own_check,scripts/four_state.sh,four_state); \
+	$(call own_check,NETLIST=$(BUILD)/final.v scripts/scan_shift.sh,scan_shift); \
+	exit $$failed
 
 # FUNCTION
 

@@ -1,12 +1,11 @@
 Implementation flow
 ===================
 
-The block goes from RTL to a placed database through Yosys and OpenROAD
-scripts under ``flow/``, driven by the top-level ``Makefile``. Settings live
-in ``flow/cfec.mk``. Platform files (LEF, Liberty, tracks, RC, ABC script) are
-read in place from ``$FLOW_HOME/platforms/asap7``, and everything the flow
-writes goes to ``build/cfec/``. Clock tree, routing and finishing are later
-stages that start from ``3_place.odb``.
+The block goes from RTL to GDS through Yosys, OpenROAD and KLayout scripts
+under ``flow/``, driven by the top-level ``Makefile``. Settings live in
+``flow/cfec.mk``. Platform files (LEF, Liberty, GDS, tracks, RC, layer map)
+are read in place from ``$FLOW_HOME/platforms/asap7``, and everything the flow
+writes goes to ``build/cfec/``.
 
 
 Stages
@@ -25,30 +24,49 @@ Stages
      - ``flow/floorplan.tcl`` with ``macros.tcl``, ``pins.tcl``, ``pdn.tcl``
      - ``2_floorplan.odb``
    * - ``make place``
-     - ``flow/place.tcl``, ``flow/report_place.tcl``
+     - ``flow/place.tcl`` with ``scan_flops.tcl``, ``flow/report_place.tcl``
      - ``3_1_global_place.odb``, ``3_2_repair_design.odb``, ``3_place.odb``
+   * - ``make scan``
+     - ``flow/scan.tcl``
+     - ``3_scan.odb``, ``reports/scan_chains.txt``
+   * - ``make cts``
+     - ``flow/cts.tcl``, ``flow/cts_shift.tcl``, both through ``flow/load.tcl``
+     - ``4_1_cts.odb``, ``4_cts.odb``
+   * - ``make route``
+     - ``flow/route.tcl``
+     - ``5_1_grt.odb``, ``5_route.odb``
+   * - ``make eco``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``5_route.spef``, ``6_eco.odb``
+   * - ``make final``
+     - ``flow/final.tcl``, ``flow/stream.py``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - ``make views``
+     - ``flow/views.tcl``, ``flow/timing_model.tcl``
+     - ``views/``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
-     - pass or fail on the placed database
+     - pass or fail on ``3_scan.odb``
    * - ``make early``
      - ``signoff run --early``
      - ``build/signoff/early``
    * - ``make ci-flow``
-     - all of the above
+     - scan, the floorplan check and the early run
      - what CI runs
+   * - ``make signoff``
+     - everything to GDS, ``signoff run`` and the project's scripts
+     - ``build/signoff/cfec``, ``logs/9_*.log``
 
 A stage runs again only when the content of its inputs changes. Each stage
 has a ``.sum`` file holding the checksums of its scripts and inputs, the
 settings it reads and the tool versions. The file is rewritten only when its
 content differs, so a fresh checkout or a ``touch`` reruns nothing. A stage
 writes its database under a temporary name and renames it at the end, so a
-failed run leaves no output that looks current. ``THREADS`` (default 4) sets
-the thread count of OpenROAD and of the early sign-off run.
+failed run leaves no output that looks current. ``THREADS`` (default 8) sets
+the thread count of OpenROAD and of the early sign-off run. The whole
+sign-off run always takes 8.
 
-On this machine a whole ``make ci-flow`` takes about 16 minutes at 134,000
-cells: synthesis 5, floorplan under 1, placement 6, the floorplan check 3 and
-the early sign-off run 3.
-
+RUN_TIMES
 
 Synthesis
 ---------
@@ -278,24 +296,203 @@ the resets are timed as ordinary inputs.
 Placement
 ---------
 
-Synthesis buffers are removed, every port gets a buffer (``test_mode`` and
-``scan_en`` by hand, since the SDC holds them constant), and global placement
-runs timing- and routability-driven at a density of 0.62. Then
+Every ``DFFHQN`` flop becomes the ``SDFH`` scan flop of the same drive and
+flavour before anything is placed, so that placement sees the real area. The
+kit's ``scan_replace`` crashes on ASAP7 and ``swapMaster`` refuses a master
+with more pins, so ``flow/scan_flops.tcl`` deletes each flop and creates it
+again under its own name, with ``SE`` on ``scan_en`` and ``SI`` open. Like
+``DFFHQN``, ``SDFH`` has only ``QN``, so each stage of a chain inverts.
+
+Synthesis buffers are then removed, every port gets a buffer (``test_mode``
+and ``scan_en`` by hand, since the SDC holds them constant), and global
+placement runs timing- and routability-driven at a density of 0.62. Then
 ``repair_design``, legalization, ``repair_timing`` for setup at SS with the
-functional SDC, and detailed placement. New cells are connected to the
-supplies before the database is written. Hold is left to the clock tree
-stage.
+functional SDC, and detailed placement. ``repair_design`` leaves a net
+under case analysis alone, so ``scan_en``, which reaches all 14,959 scan
+flops, is freed from it while the design is repaired and gets its buffer
+tree. New cells are connected to the supplies before the database is
+written. Hold is left to the clock tree stage.
 
 ``build/cfec/reports/3_place_timing.txt`` has the worst and total negative
 slack of each clock and of the bounded crossings, the three worst paths of
 each, and ``check_setup``. ``3_place.png`` is an image of the placement.
 
 
+Scan chains
+-----------
+
+``flow/scan.tcl`` stitches 16 chains on the placed database, from
+``scan_in[i]`` to ``scan_out[i]``. Each flop's domain is found by following
+its clock pin back through clock gates to the clock mux of the domain. Every
+domain gets one chain, and each further chain goes to the domain whose
+chains are longest at that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - chains
+     - longest chain
+   * - ``lane0``
+     - 1,723
+     - 2
+     - 865
+   * - ``lane1``
+     - 1,723
+     - 2
+     - 867
+   * - ``core``
+     - 11,448
+     - 11
+     - 1,048
+   * - ``ring``
+     - 65
+     - 1
+     - 65
+
+A domain's flops are cut into stripes of equal count from west to east, one
+for each chain, and each stripe is walked in a serpentine over bands of four
+rows. The two stages of each ``cfec_sync`` bit form one unit, first stage
+then second, so no chain can end on a first stage. Flops that share a clock
+net stay together in the chain, in the order of their mean place on the
+walk. Hops between clock gates need hold buffers, since the gated branches
+differ in arrival, and the grouping keeps those hops few.
+
+``scan_out`` is tied low in the RTL, on the net that carries every constant
+zero. The stage takes the ports off that net, which is renamed
+``scan_zero``, and gives every ``scan_in`` and ``scan_out`` its own port
+buffer. ``repair_design`` then buffers the new long nets, and the cells are
+legalized again. ``build/cfec/reports/scan_chains.txt`` lists each chain with
+its domain, length and end flops.
+
+``scripts/scan_shift.sh`` shifts a random pattern through every chain of a
+netlist (``NETLIST``, default ``build/cfec/final.v``) in Verilator, with
+``test_mode`` and ``scan_en`` at 1 and all clocks but ``scan_clk`` stopped.
+The cell models come from the SS Liberty functions through Yosys, and the
+clock gates' latch is written out by the script, since Yosys reads no
+``statetable``. The chain lengths come from ``scan_chains.txt``, not from
+the netlist, so a lost or skipped flop changes the delay at ``scan_out``.
+After ``L`` rising edges ``scan_out[i]`` must equal the bit shifted in ``L``
+edges earlier, inverted when ``L`` is odd. The script also fails when the
+netlist's scan flops and the chains' lengths do not add up to the same
+count. With ``SI`` of one flop in chain 13 tied low, 35 of 66 samples of
+that chain were wrong and the script failed.
+
+
+Clock trees
+-----------
+
+The stages after placement open the database through ``flow/load.tcl`` with
+two corners: ``slow`` (SS Liberty) and ``fast`` (FF Liberty), each with the
+macros' typical view. The SEQ files are copies from the Makefile without
+the condition that disables the clock gates' falling arc once ``SE`` is
+held at 1, as sign-off reads them, so that shift mode reaches the flops
+behind the gates. Clock nets are estimated with the M5 resistance and
+routed on M4 to M7.
+
+``flow/cts.tcl`` builds the four functional trees with the functional SDC:
+
+- Each clock mux moves to its clock pin and is held firm, since the tree
+  builder moves the cells that drive a clock net. The port then drives
+  almost no wire.
+- The muxes and the 148 clock gates become SLVT (``AO22x2``, ``INVx2``,
+  ``ICGx2``), and the trees are built from SLVT ``BUFx12f`` and ``BUFx16f``
+  with a ``BUFx24`` root, in clusters of 20 sinks within 30 um, with
+  ``-apply_ndr none``. SLVT gives about 15% less insertion than LVT here.
+- The 14 macros' clock pins leave their nets before the build. Afterwards
+  each joins a net of its old tree that only buffers separate from the
+  root, the one whose driver is timed closest to 20 ps ahead of the tree's
+  mean flop, weighed against the distance to the pin.
+  ``reports/4_macro_clocks.txt`` lists the choice for each pin.
+- The SDC is sourced again with ``clock_tree_built`` set, so the port
+  budgets follow the tree. Then ``repair_timing`` for setup and for hold
+  with a 15 ps margin at both corners, and detailed placement.
+
+``flow/cts_shift.tcl`` then opens the database with the shift SDC. The
+placement buffers on ``scan_clk`` are removed, and the port buffer becomes
+an SLVT ``BUFx12f`` that drives one chain of buffers to each mux, a buffer
+every 60 um. Each chain is then padded with ``BUFx2`` SLVT at its mux until
+its domain's mean arrival reaches that of the slowest domain. The pads are
+counted down, so no branch passes the target. Hold is then repaired in
+shift mode at both corners. In functional mode the timer already checks
+hold at every ``SI`` pin, but the cross-domain paths are timed only in
+shift mode, where every flop runs on ``scan_clk``.
+
+CTS_FIGURES
+
+
+Routing and finishing
+---------------------
+
+``flow/route.tcl`` routes signals and clocks on M2 to M7 (M1 carries the
+pins and rails). The capacity of each layer is reduced for global routing,
+more on the lower layers that pin access crowds: 0.5 on M2, 0.35 on M3,
+0.25 on M4 and 0.15 above. ``5_1_grt.odb`` holds the global route. Detailed
+routing runs up to 64 iterations. ASAP7 has no antenna rules, so the flow
+runs no antenna check or repair. On a net of 15,000 pins OpenROAD's
+``check_antennas`` had not finished after 30 minutes.
+
+``flow/eco.tcl`` repairs timing on the routed design. The parasitics come
+from ``flow/extract.tcl``, which extracts the routed database with the
+platform's rules in a session of its own and writes ``5_route.spef``, since
+extraction drops the router's patches from the database. The ECO reads that
+SPEF at both corners, builds any missing buffer tree on ``scan_en``, repairs
+setup with a 10 ps margin and hold with 15 ps, and legalizes with every old
+cell locked. Each net whose pins changed or moved loses its detailed wires,
+and global and detailed routing run again on those nets alone.
+
+``flow/final.tcl`` fills every gap in every row with ``FILLER`` and
+``FILLERxp5`` (LVT), keeps the taps, connects the new cells to the supplies
+and writes ``final.def``, ``final.v`` (without fill and taps) and
+``final.odb``. No parasitics are extracted in the flow, since extraction
+drops the router's patches. ``flow/stream.py`` then streams ``final.gds``
+with KLayout, using the reader options of the platform's ``asap7.lyt``
+(layer map, pin datatype 251, label datatype 2). The ``.lyt`` names its LEF
+files relative to the DEF's folder, so the script passes every LEF by its
+full path. The cells from the LEFs are emptied and filled from the kit's
+GDS, so each stays a cell that the top instantiates. The fakeram and
+fakeregfile macros have no GDS and stay empty cells, which sign-off takes as
+black boxes. Any other cell without layout stops the stream.
+
+ROUTE_FIGURES
+
+
+Hand-off views
+--------------
+
+``make views`` writes ``build/cfec/views/`` from ``final.odb``: the GDS, an
+abstract LEF (``write_abstract_lef``), the netlist without fill and taps,
+the extracted SPEF (ASAP7 has one set of extraction rules, so the SS and FF
+files are the same), both SDC files, and one Liberty timing model per mode
+and corner. Each timing model is written in a session with one corner
+loaded, from a copy of the SDC without ``set_driving_cell``. With several
+corners loaded every view would get the slow clock-to-output, and the
+driving cell would be counted into every arc.
+
+
+Sign-off
+--------
+
+``make signoff`` builds everything to GDS, then runs the whole sign-off
+(``signoff run signoff/cfec.toml --out build/signoff/cfec -j 8``) and the
+project's scripts on ``final.odb`` with the parasitics that sign-off
+extracted (``build/signoff/cfec/parasitics/*.spef``):
+
+- ``clock_tree.tcl`` with each SDC at SS and FF,
+- ``gray_bus.tcl`` at SS and FF,
+- ``cell_mix.tcl``, ``check_floorplan.tcl``, ``four_state.sh`` and
+  ``scan_shift.sh``.
+
+Each script writes ``build/cfec/logs/9_NAME.log`` and prints one PASS or
+FAIL line. All of them run, and the target fails if any of them failed.
+
+
 Checks
 ------
 
-``make check-floorplan`` reads the placed database and ``flow/cfec.mk`` and
-fails on any of these.
+``make check-floorplan`` reads the scanned database (``3_scan.odb``, or
+``FLOORPLAN_DB``) and ``flow/cfec.mk`` and fails on any of these.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +506,8 @@ fails on any of these.
      - the core's aspect within 1% of the setting, the die around the core
    * - utilization
      - at most 53% placed, and the routed estimate within 4 points of 53%
+       (only flops that are not scan flops yet grow); on a routed database
+       the measured utilization without fill within 4 points of 53%
    * - macros
      - 14, inside the core, on the manufacturing grid, fixed and apart, each
        facing its pins to a free channel at least 12.96 um wide, shared
@@ -325,13 +524,22 @@ fails on any of these.
      - signal pins at most M7 and supply pins on M7, no grid above M7, macros
        obstructing M1 to M4 only, every supply pin on its net,
        ``check_power_grid`` on VDD and VSS, and ``check_placement``
+   * - scan chains
+     - 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` through
+       buffers and ``QN`` to ``SI``, without a branch or a loop, each within
+       one clock domain; every flop on a chain; each synchronizer's first
+       stage followed by its own second stage, so that none ends a chain
 
 A missing file, a missing setting or a value that does not parse stops the
 check with an error. To see it fail, point it at a bad input, for example
 ``FLOW_SETTINGS`` at a copy of the settings with ``UTILIZATION = 0.53x``, or
-``FLOORPLAN_DB`` at a database with one deinterleaver macro mirrored.
+``FLOORPLAN_DB`` at a database with one deinterleaver macro mirrored. A
+scratch copy of ``3_scan.odb`` in which one synchronizer's two stages traded
+places failed on the synchronizer rule. Another, with a ring flop moved into
+a lane 0 chain and a core flop taken out of its chain, failed on the domain
+and on the every-flop rules.
 
 ``make early`` runs sign-off's early checks (constraints, exceptions, taps)
-on ``3_place.odb``. ``make ci-flow`` places the design and then runs both
-checks on that database, so a change in the tree during the run does not
-start the flow again.
+on ``3_scan.odb``. ``make ci-flow`` places and stitches the design and then
+runs both checks on that database, so a change in the tree during the run
+does not start the flow again.

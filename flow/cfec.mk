@@ -16,14 +16,15 @@ MACROS        = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
 MACRO_LEFS    = $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 MACRO_LIBS    = $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 
-# Liberty for one corner, from the platform's file names. The gzipped files are unpacked under the build folder.
-corner_libs   = $(foreach vt,$(VT_TAGS), \
+# Liberty for one corner and a list of flavours, from the platform's file names.
+# The gzipped files are unpacked under the build folder.
+corner_libs   = $(foreach vt,$(2), \
                   $(LIB_CACHE)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib \
                   $(LIB_CACHE)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib \
                   $(LIB_CACHE)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib \
                   $(LIB_CACHE)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib \
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
-SS_LIBS       = $(call corner_libs,SS)
+SS_LIBS       = $(call corner_libs,SS,$(VT_TAGS))
 SS_DFF_LIB    = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_TAGS))VT_SS_nldm_220123.lib
 
 # The platform's list, and DFFHQx4, which has no scan twin.
@@ -71,3 +72,52 @@ PDN_M7_WIDTH  = 0.544
 PLACE_DENSITY = 0.62
 SETUP_MARGIN  = 0
 TNS_PERCENT   = 100
+
+# SCAN
+
+SCAN_CHAINS   = 16
+SCAN_BUFFER   = BUFx2_ASAP7_75t_L
+
+# CLOCK TREES
+
+# Corners for repair after the tree: SS for setup, FF for hold, each with the macros' typical view.
+# Clock buffers, clock muxes and clock gates are SLVT, for insertion delay.
+CORNERS       = slow fast
+CLOCK_VT      = SL
+CLOCK_LEF     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(CLOCK_VT)_1x_220121a.lef
+open_gates    = $(patsubst $(PLATFORM_DIR)/lib/NLDM/%,$(LIB_CACHE)/seq/%,$(1))
+SLOW_LIBS     = $(call open_gates,$(call corner_libs,SS,$(VT_TAGS) $(CLOCK_VT)))
+FAST_LIBS     = $(call open_gates,$(call corner_libs,FF,$(VT_TAGS) $(CLOCK_VT)))
+SDC_SHIFT     = flow/cfec_shift.sdc
+CLOCK_LAYERS  = M4-M7
+CLOCK_RC_LAYER = M5
+CTS_BUFFERS   = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 30
+# Macros are clocked this much ahead of the mean flop of their tree (ps).
+MACRO_CLOCK_LEAD = 20
+# scan_clk runs to each mux through a buffer every SCAN_CLOCK_STEP um, and is
+# padded by SCAN_CLOCK_PAD buffers of about SCAN_CLOCK_PAD_DELAY ps each at SS.
+SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+SCAN_CLOCK_STEP = 60
+SCAN_CLOCK_PAD = BUFx2_ASAP7_75t_SL
+SCAN_CLOCK_PAD_DELAY = 16
+HOLD_MARGIN   = 15
+
+# ROUTING
+
+# Uniform capacity reduction for estimates, then per layer at global routing,
+# heavier on the lower layers that pin access crowds.
+ROUTE_ADJUSTMENT = 0.25
+LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
+ROUTE_ITERATIONS = 64
+# Setup margin of the repair on the routed design (ps), for the difference
+# between the flow's extraction and sign-off's.
+ECO_SETUP_MARGIN = 10
+
+# FINISHING
+
+# Fill of both flavours in every gap, taps kept.
+FILL_CELLS    = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+CELL_GDS      = $(foreach vt,$(VT_TAGS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

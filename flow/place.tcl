@@ -1,6 +1,10 @@
 set stage_input $::env(BUILD)/2_floorplan.odb
 source flow/open.tcl
 
+# SCAN FLOPS
+
+source flow/scan_flops.tcl
+
 # PORT BUFFERS
 
 # Synthesis buffers go, so that placement sees the real nets. Every port that
@@ -20,7 +24,11 @@ write_db $::env(BUILD)/3_1_global_place.odb
 
 # REPAIR
 
+# repair_design leaves nets under case analysis alone, and scan_en reaches
+# every scan flop, so it is freed while the design is repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 write_db $::env(BUILD)/3_2_repair_design.odb

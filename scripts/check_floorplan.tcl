@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/cfec/3_place.odb"}]
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/cfec/3_scan.odb"}]
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/cfec.mk"}]
 
 set failures 0
@@ -118,6 +118,9 @@ set flop_area 0.0
 set tap_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} {
@@ -130,11 +133,24 @@ set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
 }
+# Only flops that are not scan flops yet still grow. Once the design is
+# routed, its utilization is measured rather than estimated.
+set routed_db 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed_db 1
+    break
+  }
+}
 set core_area [expr {$core_width * $core_height}]
 set placed [expr {($cell_area + $macro_area) / $core_area}]
-set routed [expr {(($cell_area - $tap_area + $flop_area * $scan_growth) * $routed_growth + $tap_area + $macro_area) / $core_area}]
-expect {$placed <= $target} [format "placed utilization %.1f%%, at most %.0f%%" [expr {100 * $placed}] [expr {100 * $target}]]
-expect {abs($routed - $target) <= 0.04} [format "routed utilization %.1f%% expected, within 4 points of %.0f%%" [expr {100 * $routed}] [expr {100 * $target}]]
+if {$routed_db} {
+  expect {abs($placed - $target) <= 0.04} [format "routed utilization %.1f%%, within 4 points of %.0f%%" [expr {100 * $placed}] [expr {100 * $target}]]
+} else {
+  set routed [expr {(($cell_area - $tap_area + $flop_area * $scan_growth) * $routed_growth + $tap_area + $macro_area) / $core_area}]
+  expect {$placed <= $target} [format "placed utilization %.1f%%, at most %.0f%%" [expr {100 * $placed}] [expr {100 * $target}]]
+  expect {abs($routed - $target) <= 0.04} [format "routed utilization %.1f%% expected, within 4 points of %.0f%%" [expr {100 * $routed}] [expr {100 * $target}]]
+}
 
 # MACROS
 
@@ -465,6 +481,142 @@ foreach net {VDD VSS} {
 
 set legalized [expr {![catch {check_placement} message]}]
 expect {$legalized} "check_placement is clean"
+
+# SCAN CHAINS
+
+# A chain is followed from its scan_in port, through buffers and inverters,
+# from each flop's QN to the next SI, until it reaches a scan_out port.
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_(\w+)_clock_mux\.u_mux$} [$inst getName] -> domain]} {
+      return $domain
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return none
+}
+
+set chain_count 16
+set flops {}
+foreach inst $cells {
+  if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] findMTerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set flops $inst 1
+  }
+}
+set on_chain {}
+set broken {}
+set mixed {}
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend broken "scan_in\[$index\] drives nothing"
+    continue
+  }
+  set chain {}
+  set net [$port getNet]
+  while 1 {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      lappend broken "chain $index splits or stops after [llength $chain] flops ([llength $next] next stages)"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$index\]"} {
+        lappend broken "chain $index ends at $item"
+      }
+      break
+    }
+    if {[dict exists $on_chain $item]} {
+      lappend broken "chain $index reaches [$item getName] a second time"
+      break
+    }
+    dict set on_chain $item $index
+    lappend chain $item
+    set net [[$item findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend broken "chain $index stops at [$item getName], whose QN is open"
+      break
+    }
+  }
+  set domains [lsort -unique [lmap flop $chain {clock_domain $flop}]]
+  if {[llength $domains] != 1 || $domains eq "none"} {
+    lappend mixed "chain $index: [join $domains {, }]"
+  }
+  lappend chains $chain
+}
+expect {[llength $broken] == 0} "$chain_count chains from scan_in\[i\] to scan_out\[i\] ([lrange $broken 0 4])"
+expect {[llength $mixed] == 0} "each chain within one clock domain ([lrange $mixed 0 4])"
+
+set off_chain [lmap inst [dict keys $flops] {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+expect {[llength $off_chain] == 0 && [dict size $flops] > 0} "every flop on a chain ([dict size $on_chain] of [dict size $flops], off: [lrange $off_chain 0 4])"
+
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so no chain ends on a first stage either.
+set split {}
+set first_stages 0
+foreach chain $chains {
+  for {set position 0} {$position < [llength $chain]} {incr position} {
+    set name [string map {\\ {}} [[lindex $chain $position] getName]]
+    if {![regexp {^(.*_sync)\.stage1(\[\d+\])?\$_DFF_P_$} $name -> sync bit]} {
+      continue
+    }
+    incr first_stages
+    set following [lindex $chain [expr {$position + 1}]]
+    if {$following eq "" || [string map {\\ {}} [$following getName]] ne "$sync.q$bit\$_DFF_P_"} {
+      lappend split $name
+    }
+  }
+}
+expect {[llength $split] == 0 && $first_stages > 0} "synchronizer stages consecutive, none last in a chain ($first_stages first stages, [llength $split] apart: [lrange $split 0 2])"
 
 if {$failures} {
   error "$failures floorplan checks failed"

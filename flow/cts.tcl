@@ -1,0 +1,170 @@
+set stage_input $::env(BUILD)/3_scan.odb
+set stage_sdc $::env(SDC_FUNC)
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# CLOCK ROOTS
+
+# Each clock mux stands at its clock pin, so that the port drives almost no
+# wire, and it and every clock gate take the clock flavour. The muxes are held
+# firm once legal, since the tree builder moves the cells that drive a clock net.
+set roots {}
+foreach domain {lane0 lane1 core ring} {
+  set mux [$block findInst u_${domain}_clock_mux.u_mux]
+  set select [$block findInst u_${domain}_clock_mux.u_select]
+  set pin [[lindex [[$block findBTerm ${domain}_clk] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * [[$mux getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  $mux setLocation $x $y
+  $select setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+  lappend roots $mux $select
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match u_*_clock_mux.* [$inst getName]]} {
+    set flavoured [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$::env(CLOCK_VT)]
+    if {![$inst swapMaster [[ord::get_db] findMaster $flavoured]]} {
+      error "cannot swap [$inst getName] to $flavoured"
+    }
+  }
+}
+
+detailed_placement
+foreach inst $roots {
+  $inst setPlacementStatus FIRM
+}
+
+# MACRO CLOCK PINS
+
+# The tree builder would put the 14 macros on a tree of their own, clocked far
+# ahead of the flops. Their clock pins leave the net for the build and join the
+# register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREES
+
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREE
+
+# Each macro pin joins a net of its old tree that only buffers separate from
+# the root, whose driver is timed MACRO_CLOCK_LEAD ahead of the tree's mean
+# flop, nearest the pin first.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e20 ? $arrival : ""}]
+}
+
+# The nets that only buffers separate from the root, and the flops of the
+# whole tree, clock gates included.
+proc subtree {root} {
+  set buffered {}
+  set flops {}
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net gated]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        # dummy loads of the tree builder drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          if {!$gated} {
+            lappend buffered $output
+          }
+          lappend queue $output $gated
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet] 1
+      } elseif {[string match SDFH* $master]} {
+        lappend flops [$inst getName]/CLK
+      }
+    }
+  }
+  return [list $buffered $flops]
+}
+
+set lead $::env(MACRO_CLOCK_LEAD)
+set macro_report {}
+foreach {iterm root} $macro_clocks {
+  lassign [subtree $root] buffered flops
+  set times [lmap flop $flops {clock_arrival [get_pins $flop]}]
+  set times [lsearch -all -inline -not -exact $times ""]
+  if {![llength $times] || ![llength $buffered]} {
+    error "no buffered tree behind [$root getName] for [[$iterm getInst] getName]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [concat [list $root] $buffered] {
+    set driver [$net getFirstOutput]
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    # one picosecond of error weighs as much as two microns of wire
+    set cost [expr {abs($arrival - $target) + $distance / 2}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  lassign $best cost net arrival distance
+  $iterm connect $net
+  lappend macro_report [format "%-40s %-5s %-28s target %6.1f driver %6.1f, %5.1f um" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $target $arrival $distance]
+}
+set stream [open $::env(REPORTS)/4_macro_clocks.txt w]
+puts $stream [join $macro_report \n]
+close $stream
+
+# TIMING REPAIR
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+source $stage_sdc
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(STAGE_OUTPUT)
