@@ -53,3 +53,14 @@ in the record.
      - 134,406
      - 17,940
      - ``r03_first_placement.rst``
+   * - r04
+     - f7d36fc (RTL of 0414ae9, before the out_ready skid)
+     - detailed route
+     - -67.6
+     - -4,239
+     - -8.3
+     - 0
+     - 0
+     - 134,406
+     - 17,940
+     - ``r04_first_route.rst``
