@@ -181,7 +181,7 @@ views: $(BUILD)/final.gds
 # CHECKS
 
 check_floorplan = $(OPENROAD) scripts/check_floorplan.tcl
-early_signoff = signoff run signoff/cfec.toml --early $(BUILD)/3_scan.odb --out build/signoff/early -j $(THREADS)
+early_signoff = signoff run signoff/cfec.toml --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)
 
 check-floorplan: scan
 	$(check_floorplan)
