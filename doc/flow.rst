@@ -268,7 +268,7 @@ set, so the budgets follow the tree.
      - 2000 and 0 on ``ring_clk``
      - 2000 and 0
    * - scan ports
-     - unused, the chains are not stitched
+     - 450 max and 0 min on ``core_clk``, the output stream's budget
      - 2000 and 0
 
 Setup uncertainty is 3% of each period. For the lanes that is 67.74 ps, which
@@ -307,8 +307,11 @@ Synthesis buffers are then removed, every port gets a buffer (``test_mode``
 and ``scan_en`` by hand, since the SDC holds them constant), and global
 placement runs timing- and routability-driven at a density of 0.62. Then
 ``repair_design``, legalization, ``repair_timing`` for setup at SS with the
-functional SDC, and detailed placement. ``repair_design`` leaves a net
-under case analysis alone, so ``scan_en``, which reaches all 14,959 scan
+functional SDC, and detailed placement. Synthesis leaves one tie cell for
+all constant loads of each value, so ``repair_tie_fanout`` gives every load
+its own before global placement. In the first routed pass the single
+``TIELO`` drove 120 loads across the block, at a slew of 3.4 ns.
+``repair_design`` leaves a net under case analysis alone, so ``scan_en``, which reaches all 14,959 scan
 flops, is freed from it while the design is repaired and gets its buffer
 tree. New cells are connected to the supplies before the database is
 written. Hold is left to the clock tree stage.
@@ -359,10 +362,9 @@ net stay together in the chain, in the order of their mean place on the
 walk. Hops between clock gates need hold buffers, since the gated branches
 differ in arrival, and the grouping keeps those hops few.
 
-``scan_out`` is tied low in the RTL, on the net that carries every constant
-zero. The stage takes the ports off that net, which is renamed
-``scan_zero``, and gives every ``scan_in`` and ``scan_out`` its own port
-buffer. ``repair_design`` then buffers the new long nets, and the cells are
+``scan_out`` is tied low in the RTL. The stage takes the ports off their tie
+nets, removes a tie cell left without a load, and gives every ``scan_in``
+and ``scan_out`` its own port buffer. ``repair_design`` then buffers the new long nets, and the cells are
 legalized again. ``build/cfec/reports/scan_chains.txt`` lists each chain with
 its domain, length and end flops.
 
@@ -540,6 +542,6 @@ a lane 0 chain and a core flop taken out of its chain, failed on the domain
 and on the every-flop rules.
 
 ``make early`` runs sign-off's early checks (constraints, exceptions, taps)
-on ``3_scan.odb``. ``make ci-flow`` places and stitches the design and then
-runs both checks on that database, so a change in the tree during the run
-does not start the flow again.
+on ``3_scan.odb``, with the chains stitched and the scan ports constrained.
+``make ci-flow`` places and stitches the design and then runs both checks,
+so a change in the tree during the run does not start the flow again.

@@ -71,6 +71,18 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_data[*] ring_in_start}]
 set_output_delay {*}$outside -max 2000 [get_ports {ring_out_data[*] ring_out_start}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_data[*] ring_out_start}]
 
+# SCAN PORTS
+
+# In functional mode scan_in reaches only SI pins, which scan_en deselects,
+# and scan_out follows the last flop of its chain, which nobody samples. The
+# tester's budget of the output stream serves, on core_clk, so that the ports
+# are timed like any other and their hold is checked.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # RESETS
 
 # Reset ports are asynchronous and reach only their domain's two-flop

@@ -16,6 +16,12 @@ foreach name {test_mode scan_en} {
   insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_buffer
 }
 
+# Synthesis leaves one tie cell for all constant loads of each value, which
+# would drive a net across the block. Each load gets its own.
+foreach {cell port} [concat $::env(TIE_LO) $::env(TIE_HI)] {
+  repair_tie_fanout [get_lib_pins */$cell/$port]
+}
+
 # GLOBAL PLACEMENT
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

@@ -136,17 +136,25 @@ foreach domain {lane0 lane1 core ring} {
 
 # STITCHING
 
-# scan_out is tied low in the RTL, on the net that carries every constant
-# zero. The ports leave that net, which loses a port's name.
-set zero [[$block findBTerm {scan_out[0]}] getNet]
+# scan_out is tied low in the RTL. The ports leave their tie nets, a tie cell
+# left without a load goes, and a net that still carries other constant
+# loads loses the port's name.
 for {set index 0} {$index < $chain_count} {incr index} {
   set bterm [$block findBTerm "scan_out\[$index\]"]
-  if {[$bterm getNet] ne "NULL"} {
-    $bterm disconnect
+  set tie [$bterm getNet]
+  if {$tie eq "NULL"} {
+    continue
   }
-}
-if {[string match scan_out* [$zero getName]]} {
-  $zero rename scan_zero
+  $bterm disconnect
+  set loads [lmap iterm [$tie getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {![llength $loads] && ![llength [$tie getBTerms]]} {
+    foreach iterm [$tie getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie
+  } elseif {[string match scan_out* [$tie getName]]} {
+    $tie rename scan_zero_$index
+  }
 }
 
 proc port_buffer {name x y input output} {

@@ -77,7 +77,11 @@ module scan_shift_tb;
       $display("chain %2d  %5d flops  %5d mismatches", chain, LENGTH[chain], errors[chain]);
       failed |= errors[chain] != 0;
     end
-    $display(failed ? "SHIFT FAIL" : "SHIFT PASS");
+    if (failed) begin
+      $display("SHIFT FAIL");
+    end else begin
+      $display("SHIFT PASS");
+    end
     $finish;
   end
 

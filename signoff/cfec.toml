@@ -32,6 +32,22 @@ name = "*_rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# The scan ports in functional mode, where they are idle: the output
+# stream's budget, on core_clk.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
