@@ -93,8 +93,19 @@ CLOCK_LAYERS  = M4-M7
 CLOCK_RC_LAYER = M5
 CTS_BUFFERS   = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 30
+# Clusters of ten sinks within 20 um: core_clk's skew at placement fell
+# from 205 to 182 ps and its worst clock slew from 120 to 67 ps.
+CTS_CLUSTER_SIZE = 10
+CTS_CLUSTER_DIAMETER = 20
+# Longest clock wire without a buffer (um), for clock slew at the pins.
+CLOCK_WIRE_LENGTH = 60
+# After the tree, the groups of flops of these domains whose mean arrival is
+# off the free tree's mean by more than the tolerance (ps) move or get delay
+# cells of about the given delay. The lanes' trees came out worse for it.
+CLOCK_BALANCE_DOMAINS = core
+CLOCK_BALANCE_TOLERANCE = 10
+CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
+CLOCK_PAD_DELAY = 15
 # Macros are clocked this much ahead of the mean flop of their tree (ps).
 MACRO_CLOCK_LEAD = 20
 # scan_clk runs to each mux through a buffer every SCAN_CLOCK_STEP um, and is
@@ -118,6 +129,7 @@ ECO_SETUP_MARGIN = 10
 
 # FINISHING
 
-# Fill of both flavours in every gap, taps kept.
-FILL_CELLS    = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill in every gap, taps kept. The placer fills next to each cell with the
+# fill of its flavour, so every flavour in use needs its own.
+FILL_CELLS    = $(foreach vt,$(VT_TAGS) $(CLOCK_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS      = $(foreach vt,$(VT_TAGS) $(CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
