@@ -24,7 +24,7 @@ export PLACE_DENSITY SETUP_MARGIN TNS_PERCENT
 export SCAN_CHAINS SCAN_BUFFER
 export CORNERS CLOCK_VT CLOCK_LEF SLOW_LIBS FAST_LIBS SDC_SHIFT CLOCK_LAYERS CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_WIRE_LENGTH CLOCK_BALANCE_DOMAINS CLOCK_BALANCE_TOLERANCE CLOCK_PAD_CELL CLOCK_PAD_DELAY MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN
-export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN FILL_CELLS
+export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -36,10 +36,10 @@ SCAN_SETTINGS      = SCAN_CHAINS SCAN_BUFFER
 CTS_SETTINGS       = CORNERS CLOCK_VT CLOCK_WIRE_LENGTH CLOCK_BALANCE_DOMAINS CLOCK_BALANCE_TOLERANCE CLOCK_PAD_CELL CLOCK_PAD_DELAY CLOCK_LAYERS CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                      MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN ROUTE_ADJUSTMENT
 ROUTE_SETTINGS     = LAYER_ADJUSTMENTS ROUTE_ITERATIONS
-ECO_SETTINGS       = ECO_SETUP_MARGIN HOLD_MARGIN TNS_PERCENT CLOCK_WIRE_LENGTH TIE_HI TIE_LO
+ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN TNS_PERCENT CLOCK_WIRE_LENGTH TIE_HI TIE_LO
 FINAL_SETTINGS     = FILL_CELLS
 
-.PHONY: synth floorplan place scan cts route eco final views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl
+.PHONY: synth floorplan place scan cts route eco final picture views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -161,6 +161,11 @@ $(BUILD)/final.gds: $(BUILD)/final.sum | $(BUILD)/6_eco.odb
 	  -r flow/stream.py > $(LOGS)/7_stream.log 2>&1 || { tail -20 $(LOGS)/7_stream.log; exit 1; }
 	mv $@.tmp $@
 
+# The layout picture of the README, from the finished database.
+picture: $(BUILD)/final.gds
+	$(OPENROAD) flow/picture.tcl > $(LOGS)/8_picture.log 2>&1 || { tail -20 $(LOGS)/8_picture.log; exit 1; }
+	@ls -l $(REPORTS)/final.png
+
 # HAND-OFF VIEWS
 
 VIEWS = $(BUILD)/views
@@ -204,7 +209,7 @@ own_check   = { $(1); } > $(LOGS)/9_$(2).log 2>&1 && echo "PASS $(2)" || { echo 
 
 signoff: final
 	@failed=0; \
-	signoff run signoff/cfec.toml --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	signoff run signoff/cfec.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	for corner in SS FF; do \
 	  for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    mode=$$(basename $$sdc .sdc); \

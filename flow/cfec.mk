@@ -101,8 +101,8 @@ CTS_CLUSTER_DIAMETER = 20
 CLOCK_WIRE_LENGTH = 60
 # After the tree, the groups of flops of these domains whose mean arrival is
 # off the free tree's mean by more than the tolerance (ps) move or get delay
-# cells of about the given delay. The lanes' trees came out worse for it.
-CLOCK_BALANCE_DOMAINS = core
+# cells of about the given delay.
+CLOCK_BALANCE_DOMAINS = lane0 lane1 core
 CLOCK_BALANCE_TOLERANCE = 10
 CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 CLOCK_PAD_DELAY = 15
@@ -114,7 +114,11 @@ SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 SCAN_CLOCK_STEP = 60
 SCAN_CLOCK_PAD = BUFx2_ASAP7_75t_SL
 SCAN_CLOCK_PAD_DELAY = 16
-HOLD_MARGIN   = 15
+# Hold margins (ps) at the tree, where routing will add delay, and in the ECO,
+# whose parasitics are extracted at each corner. With 15 ps at the tree the
+# first pass of this netlist inserted 16,870 hold buffers.
+HOLD_MARGIN   = 5
+ECO_HOLD_MARGIN = 10
 
 # ROUTING
 

@@ -74,14 +74,21 @@ set_output_delay {*}$outside -min 0 [get_ports {ring_out_data[*] ring_out_start}
 # SCAN PORTS
 
 # In functional mode scan_in reaches only SI pins, which scan_en deselects,
-# and scan_out follows the last flop of its chain, which nobody samples. The
-# tester's budget of the output stream serves, on core_clk, so that the ports
-# are timed like any other and their hold is checked.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# and scan_out follows the last flop of its chain, which nobody samples. Each
+# port is timed on the clock of its chain's domain with the output stream's
+# budget, so that its hold is checked and no port path crosses domains. The
+# stitching stage (flow/scan.tcl) builds the chains domain by domain in the
+# order lane0, lane1, core, ring: two for each lane, eleven for the core and
+# one for the ring, and the floorplan check holds each chain to this table.
+foreach {clock first last} {lane0_clk 0 1  lane1_clk 2 3  core_clk 4 14  ring_clk 15 15} {
+  set outside [at_mean_arrival $clock]
+  for {set index $first} {$index <= $last} {incr index} {
+    set_input_delay {*}$outside -max 450 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$outside -max 450 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$index\]"]
+  }
+}
 
 # RESETS
 

@@ -171,6 +171,10 @@ proc balance_tree {root target tolerance pad_cell pad_delay} {
       return
     }
     set target [balance_mean $pins]
+  } elseif {[regexp {^p([0-9]+)$} $target -> percent]} {
+    # the given percentile of the flops' arrivals
+    set times [lsort -real [lmap pin [concat {*}[lmap group $groups {lindex $group 2}]] {balance_arrival $pin}]]
+    set target [lindex $times [expr {min([llength $times] - 1, [llength $times] * $percent / 100)}]]
   }
 
   # RETAP

@@ -121,3 +121,40 @@ the balancing pass on core_clk only, since on the lanes its moves loaded
 the nets they joined and made other groups late. The insertion limit of
 350 ps is out of reach of these settings (core_clk's median arrival is
 about 455 ps).
+
+Trials on the placement of the current netlist
+----------------------------------------------
+
+The same tree stage on ``3_scan.odb`` of commit 8de563e (the netlist with
+the ``out_ready`` skid register), clusters of 10 within 20 um, placement
+parasitics at SS. Flop clock arrivals in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - core_clk min / max (skew)
+     - lane0 skew
+     - lane1 skew
+   * - tree as built
+     - 368.3 / 530.4 (162.0)
+     - 96.5
+     - 128.3
+   * - ``clock_balance.tcl`` with the undo step, core_clk (the clock-tree
+       stage of the next run, from its log)
+     - 440.1 / 495.4 (55.3)
+     - 96.5
+     - 128.3
+   * - the same on lane0 and lane1
+     - 368.3 / 530.4 (162.0)
+     - 71.4
+     - 49.1
+   * - the builder's 70 delay buffers removed, then the pass on core_clk to
+       its 95th percentile
+     - 438.3 / 771.5 (333.1)
+     - 118.2
+     - 128.3
+
+The last trial padded 846 delay cells: a group padded at the input of a
+buffer that also drives other groups delays them too, and the pass then
+pads those. The builder's delay buffers stay.

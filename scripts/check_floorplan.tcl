@@ -544,6 +544,12 @@ proc clock_domain {flop} {
 }
 
 set chain_count 16
+# The functional SDC times each chain's ports on its domain's clock, in this
+# order. CHAIN_DOMAINS replaces the table, to see the check fail.
+set chain_domains {lane0 lane0 lane1 lane1 core core core core core core core core core core core ring}
+if {[info exists ::env(CHAIN_DOMAINS)]} {
+  set chain_domains $::env(CHAIN_DOMAINS)
+}
 set flops {}
 foreach inst $cells {
   if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] findMTerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
@@ -588,13 +594,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
   set domains [lsort -unique [lmap flop $chain {clock_domain $flop}]]
-  if {[llength $domains] != 1 || $domains eq "none"} {
-    lappend mixed "chain $index: [join $domains {, }]"
+  if {[llength $domains] != 1 || $domains eq "none" || $domains ne [lindex $chain_domains $index]} {
+    lappend mixed "chain $index: [join $domains {, }], the SDC times its ports on [lindex $chain_domains $index]"
   }
   lappend chains $chain
 }
 expect {[llength $broken] == 0} "$chain_count chains from scan_in\[i\] to scan_out\[i\] ([lrange $broken 0 4])"
-expect {[llength $mixed] == 0} "each chain within one clock domain ([lrange $mixed 0 4])"
+expect {[llength $mixed] == 0} "each chain within one clock domain, the domain that the SDC gives it ([lrange $mixed 0 4])"
 
 set off_chain [lmap inst [dict keys $flops] {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
 expect {[llength $off_chain] == 0 && [dict size $flops] > 0} "every flop on a chain ([dict size $on_chain] of [dict size $flops], off: [lrange $off_chain 0 4])"
