@@ -268,7 +268,7 @@ set, so the budgets follow the tree.
      - 2000 and 0 on ``ring_clk``
      - 2000 and 0
    * - scan ports
-     - 450 max and 0 min on ``core_clk``, the output stream's budget
+     - 450 max and 0 min on the clock of the chain's domain
      - 2000 and 0
 
 Setup uncertainty is 3% of each period. For the lanes that is 67.74 ps, which
@@ -400,16 +400,42 @@ routed on M4 to M7.
   almost no wire.
 - The muxes and the 148 clock gates become SLVT (``AO22x2``, ``INVx2``,
   ``ICGx2``), and the trees are built from SLVT ``BUFx12f`` and ``BUFx16f``
-  with a ``BUFx24`` root, in clusters of 20 sinks within 30 um, with
+  with a ``BUFx24`` root, in clusters of 10 sinks within 20 um, with
   ``-apply_ndr none``. SLVT gives about 15% less insertion than LVT here.
+  The smaller clusters took core_clk's skew at placement from 205 to
+  182 ps and its worst clock slew from 120 to 67 ps (run r05).
+- ``repair_clock_nets`` buffers every clock wire longer than 60 um. In the
+  first routed pass one leaf net, stretched over a long wire, reached
+  414 ps of slew at SS.
 - The 14 macros' clock pins leave their nets before the build. Afterwards
   each joins a net of its old tree that only buffers separate from the
   root, the one whose driver is timed closest to 20 ps ahead of the tree's
   mean flop, weighed against the distance to the pin.
   ``reports/4_macro_clocks.txt`` lists the choice for each pin.
+- ``flow/clock_balance.tcl`` balances core_clk's groups of flops. The tree
+  builder puts the clock gates on a tree of their own and pads the free
+  tree with a chain of delay buffers to match it, but it matches the gated
+  branches only coarsely: the mean arrivals of core_clk's 210 groups (the
+  flops behind one gate, or behind one leaf buffer of the free tree) ran
+  from 418 to 602 ps, while each group's own spread was a few ps. The pass
+  first balances the leaves inside each gated tree whose flops spread over
+  20 ps, then the gates and leaves of the whole tree, to the free tree's
+  mean: a group off by more than 10 ps moves its input to the free net
+  whose driver's arrival, plus about 0.1 ps/um of new wire, suits it best,
+  one picosecond of error weighed against two microns of wire; a move that
+  leaves its group no better is undone; a group still early gets ``BUFx2``
+  LVT delay cells at its input. The three domains with clock gates are
+  balanced. Without the undo step the moves loaded the nets that they
+  joined and made other groups late on the lane trees (lane0's skew rose
+  from 89 to 219 ps in a trial); with it, on the placement of this netlist,
+  lane0's skew fell from 96 to 71 ps and lane1's from 128 to 49 ps (run r05).
 - The SDC is sourced again with ``clock_tree_built`` set, so the port
   budgets follow the tree. Then ``repair_timing`` for setup and for hold
-  with a 15 ps margin at both corners, and detailed placement.
+  with a 5 ps margin at both corners, and detailed placement. Routing adds
+  delay to the short paths, and the ECO repairs hold again with extracted
+  parasitics; with 15 ps here the first pass of this netlist (run r06)
+  inserted 16,870 hold buffers, 4,277 of them straight at ``SI`` pins and
+  1,156 at macro inputs.
 
 ``flow/cts_shift.tcl`` then opens the database with the shift SDC. The
 placement buffers on ``scan_clk`` are removed, and the port buffer becomes
@@ -421,7 +447,31 @@ shift mode at both corners. In functional mode the timer already checks
 hold at every ``SI`` pin, but the cross-domain paths are timed only in
 shift mode, where every flop runs on ``scan_clk``.
 
-CTS_FIGURES
+Figures of run r07 at the tree stage, SS with placement parasitics, from
+``build/cfec/logs/4_1_cts.log``. Flop clock arrivals in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - as built
+     - balanced
+   * - core_clk
+     - 368.3 to 530.4
+     - 440.1 to 495.4
+   * - lane0_clk
+     - 233.4 to 329.9
+     - 259.9 to 331.3
+   * - lane1_clk
+     - 351.0 to 479.3
+     - 376.4 to 425.6
+
+Setup repair left -8.2 ps (TNS -8.3 ps) and hold repair inserted 7,083
+buffers in functional mode; in shift mode another 4,184, which left hold at
+-0.26 ps before routing. The insertion delay of core_clk, about 470 ps on
+average, stays over the 350 ps limit: the builder's delay buffers, which
+match the free tree to the gated branches, are about a third of it, and
+removing them made the balancing fail (run r05).
 
 
 Routing and finishing
@@ -439,13 +489,24 @@ runs no antenna check or repair. On a net of 15,000 pins OpenROAD's
 from ``flow/extract.tcl``, which extracts the routed database with the
 platform's rules in a session of its own and writes ``5_route.spef``, since
 extraction drops the router's patches from the database. The ECO reads that
-SPEF at both corners, builds any missing buffer tree on ``scan_en``, repairs
-setup with a 10 ps margin and hold with 15 ps, and legalizes with every old
-cell locked. Each net whose pins changed or moved loses its detailed wires,
-and global and detailed routing run again on those nets alone.
+SPEF at both corners, builds any missing
+buffer tree on ``scan_en``, buffers clock wires over 60 um, repairs setup
+with a 10 ps margin and hold with 10 ps, and legalizes with every old cell
+locked but those that the repair resized, and checks the placement. (In the
+first try of run r07 the resized cells were locked as well, and two of them
+overlapped their neighbours, which the finishing stage's placement check
+caught.) The router's access points are then taken again (``pin_access``):
+in the first routed pass the ECO's detailed route stopped 20% in with
+DRT-1231 (a pin without an access point) on a scan flop's ``SE``, even with
+every signal wire destroyed. A cell whose signal pin still has no access
+point moves one site, then back two, and so on, with the others locked,
+until every pin has one; the stage fails if four rounds leave one. Each net
+whose pins changed or moved then loses its detailed wires, and global and
+detailed routing run again on those nets.
 
 ``flow/final.tcl`` fills every gap in every row with ``FILLER`` and
-``FILLERxp5`` (LVT), keeps the taps, connects the new cells to the supplies
+``FILLERxp5`` of each flavour in use (LVT, RVT and SLVT: the placer fills next
+to each cell with the fill of its flavour), keeps the taps, connects the new cells to the supplies
 and writes ``final.def``, ``final.v`` (without fill and taps) and
 ``final.odb``. No parasitics are extracted in the flow, since extraction
 drops the router's patches. ``flow/stream.py`` then streams ``final.gds``
@@ -529,7 +590,9 @@ Checks
    * - scan chains
      - 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` through
        buffers and ``QN`` to ``SI``, without a branch or a loop, each within
-       one clock domain; every flop on a chain; each synchronizer's first
+       one clock domain, the one on whose clock the functional SDC times
+       its ports (chains 0 and 1 lane0, 2 and 3 lane1, 4 to 14 core, 15
+       ring); every flop on a chain; each synchronizer's first
        stage followed by its own second stage, so that none ends a chain
 
 A missing file, a missing setting or a value that does not parse stops the
@@ -539,7 +602,9 @@ check with an error. To see it fail, point it at a bad input, for example
 scratch copy of ``3_scan.odb`` in which one synchronizer's two stages traded
 places failed on the synchronizer rule. Another, with a ring flop moved into
 a lane 0 chain and a core flop taken out of its chain, failed on the domain
-and on the every-flop rules.
+and on the every-flop rules. With ``CHAIN_DOMAINS`` giving lane1 to chain 1
+and lane0 to chain 2, the check failed on the domain rule for those two
+chains.
 
 ``make early`` runs sign-off's early checks (constraints, exceptions, taps)
 on ``3_scan.odb``, with the chains stitched and the scan ports constrained.

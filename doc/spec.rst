@@ -812,6 +812,20 @@ positions a cycle. The planned size is therefore corrected to about
 allows 150,000 synthesized cells, buffers and ties aside.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c4c7cd1, the last change to ``rtl/``. The
+changes that the runs called for came before it: the ``out_ready`` skid
+register in the codeword buffer (commit 95171f1), after the worst placed
+path of run r03 ran from ``out_ready`` through the buffer's correction
+control, and a declaration moved ahead of its first use, which synthesis
+required (commit c4c7cd1). The routed passes (runs r04 to r06) called for
+none: their misses lie in the clock trees, hold repair and the layout
+stages, which the flow addresses. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit message.
+
+
 Internal interfaces
 -------------------
 

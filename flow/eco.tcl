@@ -5,8 +5,9 @@ source flow/load.tcl
 
 # PARASITICS
 
-# The extracted routing stands for every net at both corners. Nets that the
-# repair changes fall back to estimates from their global route.
+# The extracted routing stands for every net at both corners. A net that the
+# repair changes has no parasitics until it is routed again, so the repair is
+# optimistic there, which the setup and hold margins cover.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD)/5_route.spef
 }
@@ -17,8 +18,8 @@ report_tns -min
 
 # REPAIR
 
-# Each net's pins and each cell's place before the repair, so that the nets
-# whose pins change or move lose their detailed wires afterwards.
+# Each net's pins and each cell's place before the repair, to count the nets
+# that the repair changes.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -38,22 +39,31 @@ foreach net [$block getNets] {
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed [$inst getName]
+    lappend placed [$inst getName] [[$inst getMaster] getName]
   }
 }
 
 global_route -start_incremental
+
+# scan_en, which repair_design leaves alone under case analysis, gets its
+# buffer tree. The tie cells were given one load each at placement;
+# repair_tie_fanout here would replace all of them again.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Only new and resized cells move in legalization.
+# Clock leaves that the tree builder stretched over long wires get buffers, for clock slew.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move in legalization. In run r07 the cells that
+# the repair had resized were locked too, and two of them overlapped their
+# neighbours in the finished layout.
 set locked {}
-foreach name $placed {
+foreach {name master} $placed {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -63,7 +73,63 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+check_placement -verbose
 
+# PIN ACCESS
+
+# The router's access points are taken again for the cells that moved or are
+# new. A cell whose signal pin still has none (DRT-1231 in the first routed
+# pass, on a flop that the repair had not touched) moves one site at a time
+# until every pin has one.
+pin_access
+proc blind_cells {block} {
+  set blind {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![llength [$iterm getPrefAccessPoints]]} {
+        lappend blind $inst
+        break
+      }
+    }
+  }
+  return $blind
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$round <= 4} {incr round} {
+  set blind [blind_cells $block]
+  puts "eco: [llength $blind] cells with a pin that has no access point"
+  if {![llength $blind]} {
+    break
+  }
+  foreach inst $blind {
+    puts "eco:   [$inst getName] ([[$inst getMaster] getName]) moves [expr {$round * ($round % 2 ? 1 : -1)}] site(s)"
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $round * ($round % 2 ? 1 : -1) * $site}] $y
+  }
+  foreach inst $locked {
+    if {$inst ni $blind} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  pin_access
+}
+if {[llength $blind]} {
+  error "eco: [llength $blind] cells still have a pin without an access point"
+}
+
+# REROUTE
+
+# The nets whose pins changed or moved lose their detailed wires and follow
+# the incremental global route.
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {

@@ -34,5 +34,8 @@ if unexpected:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(top_cell)
-output.write(gds)
+# The flow writes under a temporary name, so the format is named here.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+output.write(gds, save)
 print("wrote %s with %d cells" % (gds, output.cells()))

@@ -64,3 +64,25 @@ in the record.
      - 134,406
      - 17,940
      - ``r04_first_route.rst``
+   * - r05
+     - 5804088 (trials on the r04 and r06 placements)
+     - clock trees alone, and the ECO on r04
+     - -323.2 (r04 after the ECO's repair)
+     - -1,424
+     - -16.1 before repair
+     - 0
+     - DRT-1231
+     - 135,304
+     - 18,033
+     - ``r05_eco_and_clock_trials.rst``
+   * - r06
+     - 5804088
+     - detailed route, ECO up to rerouting
+     - -355.6 (extracted)
+     - -5,068
+     - -10.5
+     - 0
+     - 0
+     - 135,304
+     - 18,033
+     - ``r06_balanced_route.rst``
