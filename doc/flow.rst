@@ -518,7 +518,15 @@ GDS, so each stays a cell that the top instantiates. The fakeram and
 fakeregfile macros have no GDS and stay empty cells, which sign-off takes as
 black boxes. Any other cell without layout stops the stream.
 
-ROUTE_FIGURES
+Figures of run r07 (``build/cfec/logs/5_route.log``, ``6_eco.log``,
+``7_final.log``). Global route: no overflow; 39.0% of M2, 33.9% of M3 and
+30.5% of M4 in use, 22.2% overall. Detailed route: 0 violations after 30:48
+at 8 threads (peak 26.0 GB). With the extracted parasitics the ECO started
+from -25.4 ps setup (TNS -314.8 ps, 74 endpoints) and -12.3 ps hold (TNS
+-104.6 ps); setup repair resized 84 cells and added 3 buffers (+10.3 ps
+against its 10 ps margin), hold repair added 1,859 buffers, and the 3,849
+changed nets routed to 0 violations in 32:17 (peak 27.3 GB). Finishing
+placed 1,030,549 fill cells.
 
 
 Hand-off views

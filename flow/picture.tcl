@@ -3,7 +3,7 @@
 # show. Written to reports/final.png.
 
 read_db $::env(BUILD)/final.odb
-save_image -resolution 0.1 \
+save_image -resolution 0.3 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(REPORTS)/final.png

@@ -86,3 +86,14 @@ in the record.
      - 135,304
      - 18,033
      - ``r06_balanced_route.rst``
+   * - r07
+     - e1e76a4
+     - GDS and the whole sign-off
+     - -31.3 (sign-off, SS)
+     - -179
+     - -15.6 (FF)
+     - 0
+     - 0 (router), 1 (sign-off)
+     - 135,304
+     - 18,033
+     - ``r07_full_pass.rst``
