@@ -820,9 +820,11 @@ changes that the runs called for came before it: the ``out_ready`` skid
 register in the codeword buffer (commit 95171f1), after the worst placed
 path of run r03 ran from ``out_ready`` through the buffer's correction
 control, and a declaration moved ahead of its first use, which synthesis
-required (commit c4c7cd1). The routed passes (runs r04 to r06) called for
-none: their misses lie in the clock trees, hold repair and the layout
-stages, which the flow addresses. A later change to ``rtl/`` needs a reason
+required (commit c4c7cd1). The routed passes (runs r04 to r07) called for
+none: their misses lie in the clock trees, hold repair, the ECO and the
+naming of registers in synthesis, which the flow addresses. The worst
+setup path of run r07 (-31.3 ps, in the key equation) is within what the
+ECO can repair with sign-off's parasitics. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 
