@@ -823,8 +823,9 @@ control, and a declaration moved ahead of its first use, which synthesis
 required (commit c4c7cd1). The routed passes (runs r04 to r07) called for
 none: their misses lie in the clock trees, hold repair, the ECO and the
 naming of registers in synthesis, which the flow addresses. The worst
-setup path of run r07 (-31.3 ps, in the key equation) is within what the
-ECO can repair with sign-off's parasitics. A later change to ``rtl/`` needs a reason
+setup path of run r07 (-31.3 ps at sign-off, in the key equation) ended at
++10.3 ps on the ECO's own extraction, so the ECO, not the RTL, is where it
+is to be closed; that has not been tried. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 
