@@ -94,7 +94,16 @@ The last lines of the run::
 The run took 107 minutes at ``-j 8``; the timing audits of the two modes
 (about 35 minutes each) and the routing check (107 minutes) were the long
 items. The pending rows were written while it ran, so it judged the misses
-without them.
+without them. A second run, ``signoff run signoff/cfec.toml --only
+rtl,slack,electrical --out build/signoff/pending_check``, on the same
+database::
+
+   OPEN  rtl          5 of 6 items passed, 410 s
+   OPEN  electrical   7 of 13 items passed, 1718 s
+   OPEN  slack        30 of 36 items passed, 1720 s
+
+``make signoff`` then ran the project's scripts and ended with make's
+error, as its failing scripts require.
 
 Own scripts (``make signoff`` runs them after the command; the figures here
 are from the same scripts run on the same database and parasitics while the

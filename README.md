@@ -46,6 +46,10 @@ The block is **not signed off**. The whole sign-off run of run r07
 (`make signoff SIGNOFF_FLAGS=--record`, flow of commit e1e76a4) ended
 with `SIGNOFF FAIL`: 25 checks passed, and rtl, slack and electrical failed
 (frozen, antenna, rebuilt, levels, faults and record were not applicable).
+The pending rows were written while that run was going. A second run of
+the three failed checks (`--only rtl,slack,electrical`, same database)
+found each miss on the pending list: all three OPEN, so the whole run would
+now end `SIGNOFF OPEN`, which is still not a sign-off.
 Every miss stands in `signoff/pending` with its figure; the
 project's own scripts ran on the routed database with sign-off's
 parasitics.
