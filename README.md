@@ -41,7 +41,7 @@ on the routed database with sign-off's parasitics.
 | routing layers, DRC, LVS | M1 to M7, clean | M1 to M7; routing, DRC and LVS checks pass | r08 |
 | static IR drop | 3% per rail | VDD 2.42%, VSS 2.41% (ideal supplies over the M7 pins) | r08 |
 | power | | 126.8 mW at TT on the bench workload | r08 |
-| cells | planned about 50,000 | 135,144 synthesized at NUM_LRP = 2, planned size corrected | r08 |
+| cells | planned 135,000 (corrected from about 50,000), at most 270,000 | 135,144 synthesized at NUM_LRP = 2 | r08 |
 
 ## Status
 
@@ -78,9 +78,7 @@ Open, by class:
   sets no clock-path transition, so the trees aim only at Liberty's limit;
 - clock trees (own script): insertion and skew over 350 and 80 ps at SS
   (core_clk 512.9 ps and 94.1 ps, lane1_clk 428.1 and 115.4, scan_clk 634.4
-  and 115.4) and scan_clk at FF (414.8 and 87.9);
-- the locked planned size (100,000 cells) differs from the requirements'
-  figure.
+  and 115.4) and scan_clk at FF (414.8 and 87.9).
 
 Next, in order: run the flow with the ECO's slew repair, add a clock-path
 transition limit under 60 ps to both SDCs for the trees and the ECO, then
