@@ -100,8 +100,23 @@ CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 # from 205 to 182 ps and its worst clock slew from 120 to 67 ps.
 CTS_CLUSTER_SIZE = 10
 CTS_CLUSTER_DIAMETER = 20
+# Each clock gate is cloned so that it drives at most CLOCK_GATE_SIZE flops
+# within CLOCK_GATE_DIAMETER um directly, as a leaf.
+CLOCK_GATE_SIZE = 16
+CLOCK_GATE_DIAMETER = 20
+CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
+# H-tree levels below each domain's root, and the buffer of its nodes and of
+# the runs from the clock ports to the muxes (one every CLOCK_RUN_STEP um).
+HTREE_LEVELS  = lane0 2 lane1 3 ring 0
+HTREE_BUFFER  = BUFx24_ASAP7_75t_SL
+CLOCK_RUN_STEP = 120
+# Each tap drives leaf buffers over groups of at most CLOCK_LEAF_SIZE sinks
+# within CLOCK_LEAF_DIAMETER um.
+CLOCK_LEAF_SIZE = 24
+CLOCK_LEAF_DIAMETER = 30
+CLOCK_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 # Longest clock wire without a buffer (um), for clock slew at the pins.
-CLOCK_WIRE_LENGTH = 60
+CLOCK_WIRE_LENGTH = 130
 # After the tree, the groups of flops of these domains whose mean arrival is
 # off the free tree's mean by more than the tolerance (ps) move or get delay
 # cells of about the given delay.
@@ -113,8 +128,8 @@ CLOCK_PAD_DELAY = 15
 MACRO_CLOCK_LEAD = 20
 # scan_clk runs to each mux through a buffer every SCAN_CLOCK_STEP um, and is
 # padded by SCAN_CLOCK_PAD buffers of about SCAN_CLOCK_PAD_DELAY ps each at SS.
-SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-SCAN_CLOCK_STEP = 60
+SCAN_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
+SCAN_CLOCK_STEP = 120
 SCAN_CLOCK_PAD = BUFx2_ASAP7_75t_SL
 SCAN_CLOCK_PAD_DELAY = 16
 # Hold margins (ps) at the tree, where routing will add delay, and in the ECO,
@@ -130,9 +145,11 @@ ECO_HOLD_MARGIN = 10
 ROUTE_ADJUSTMENT = 0.25
 LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 ROUTE_ITERATIONS = 64
-# Setup margin of the repair on the routed design (ps), for the difference
-# between the flow's extraction and sign-off's.
-ECO_SETUP_MARGIN = 10
+# Setup margin of the repair on the routed design (ps). In run r08 the
+# functional round's routed result came out 11.9 ps below its last view
+# (+10 aimed, -1.9 on our extraction, +0.3 at sign-off), so 20 ps aims at a
+# few ps left at sign-off.
+ECO_SETUP_MARGIN = 20
 # Slew margin (%) of the design-rule repair after the ECO's hold repair.
 ECO_SLEW_MARGIN = 10
 

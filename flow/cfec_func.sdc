@@ -16,6 +16,11 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Sign-off holds every register clock pin to 60 ps at TT. Slow-corner slews
+# of the clock buffers run about 1.37 times the typical ones, so 65 ps at SS
+# leaves TT near 48 ps.
+set_max_transition 65 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

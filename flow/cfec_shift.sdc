@@ -11,6 +11,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Sign-off holds every register clock pin to 60 ps at TT. Slow-corner slews
+# of the clock buffers run about 1.37 times the typical ones, so 65 ps at SS
+# leaves TT near 48 ps.
+set_max_transition 65 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

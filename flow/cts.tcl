@@ -8,20 +8,31 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # CLOCK ROOTS
 
-# Each clock mux stands at its clock pin, so that the port drives almost no
-# wire, and it and every clock gate take the clock flavour. The muxes are held
-# firm once legal, since the tree builder moves the cells that drive a clock net.
+# Each clock mux moves to the centre of its domain's flops, where the
+# distribution starts, and the clock port reaches it through a run of clock
+# buffers. Both the functional and the scan clock then travel the shortest
+# way to the centre. The muxes and the clock gates take the clock flavour.
+source flow/clock_htree.tcl
 set roots {}
 foreach domain {lane0 lane1 core ring} {
   set mux [$block findInst u_${domain}_clock_mux.u_mux]
   set select [$block findInst u_${domain}_clock_mux.u_select]
-  set pin [[lindex [[$block findBTerm ${domain}_clk] getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * [[$mux getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
-  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  lassign [sink_box [[$mux findITerm Y] getNet]] x0 y0 x1 y1
+  set x [expr {round(($x0 + $x1) / 2.0 * [$block getDbUnitsPerMicron])}]
+  set y [expr {round(($y0 + $y1) / 2.0 * [$block getDbUnitsPerMicron])}]
   $mux setLocation $x $y
   $select setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
   lappend roots $mux $select
+
+  set input [$mux findITerm A1]
+  set port [$input getNet]
+  $input disconnect
+  set pin [[lindex [[$block findBTerm ${domain}_clk] getBPins] 0] getBBox]
+  set start_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set start_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  lassign [clock_run ${domain}_clock_run $port $start_x $start_y $x $y \
+    $::env(HTREE_BUFFER) $::env(CLOCK_RUN_STEP) 1] run
+  $input connect $run
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] || [string match u_*_clock_mux.* [$inst getName]]} {
@@ -31,6 +42,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# CLOCK GATES
+
+# Synthesis gives one gate to each enable, and the wide ones (the Chien and
+# syndrome banks, the key equation groups) run along the strip. Each gate is
+# cloned by region, so that every gate drives its flops directly as a leaf.
+source flow/clock_gates.tcl
+puts [join [clone_clock_gates $::env(CLOCK_GATE_SIZE) $::env(CLOCK_GATE_DIAMETER) $::env(CLOCK_GATE_CELL)] \n]
 
 detailed_placement
 foreach inst $roots {
@@ -57,16 +76,41 @@ foreach inst [$block getInsts] {
 
 # TREES
 
-clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -apply_ndr none
+# Domains in HTREE_LEVELS get an H-tree from their mux, and each tap drives
+# leaf buffers over groups of sinks (clock gates and flops); the others get
+# the tree builder. Either way each clock gate clone drives its flops as a
+# leaf.
+set leaves 0
+set built {}
+foreach domain {lane0 lane1 core ring} {
+  set root [[[$block findInst u_${domain}_clock_mux.u_mux] findITerm Y] getNet]
+  if {![dict exists $::env(HTREE_LEVELS) $domain]} {
+    lappend built [$root getName]
+    continue
+  }
+  lassign [clock_htree ${domain}_htree $root [dict get $::env(HTREE_LEVELS) $domain] $::env(HTREE_BUFFER) \
+    $::env(CLOCK_RUN_STEP)] taps
+  foreach tap $taps {
+    incr leaves [clock_leaves $tap $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_DIAMETER) $::env(CLOCK_LEAF_BUFFER)]
+  }
+}
+puts "clock leaves: $leaves"
+detailed_placement
 
-# Leaves whose sinks the builder spreads over a long wire get buffers, for clock slew.
-repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+if {[llength $built]} {
+  clock_tree_synthesis \
+    -clk_nets [join $built " "] \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -apply_ndr none
+
+  # Leaves whose sinks the builder spreads over a long wire get buffers, for
+  # clock slew. The limit stays above the designed runs' step.
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

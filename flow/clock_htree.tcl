@@ -1,0 +1,160 @@
+# Box around the input pins of a net, in um.
+proc sink_box {net} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {double($x) / $scale}]
+      lappend ys [expr {double($y) / $scale}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# A straight run of buffers from (x0, y0) to (x1, y1), in database units,
+# so that no wire of it is longer than STEP um. With FIRST set, the first
+# buffer stands at the start. Returns the last net and the run's nets.
+proc clock_run {name input x0 y0 x1 y1 master step first} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($scale)}]
+  set stages [expr {max(1, int(ceil($length / $step)))}]
+  set net $input
+  set nets {}
+  for {set stage [expr {$first ? 0 : 1}]} {$stage < $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+    set net [clock_buffer ${name}_$stage $master $x $y $net]
+    lappend nets $net
+  }
+  return [list $net $nets]
+}
+
+# One node of an H-tree: a buffer at the centre of the box, driving the
+# nodes of the box's two halves (split across its longer side), or at the
+# last level the sinks inside it. A branch longer than STEP um gets buffers
+# along it, the same on both halves. Returns the node's input pin, its tap
+# nets and all its nets.
+proc htree_node {name box sinks level master step} {
+  lassign $box x0 y0 x1 y1
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  # A tap stands at the centroid of its sinks, which may lie off the centre
+  # of its box (beside a macro, for example), so that its own net stays short.
+  if {$level == 0} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  } else {
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+  }
+  set net [clock_buffer $name $master [expr {$x * $scale - $width / 2.0}] [expr {$y * $scale}] ""]
+  set input [[[ord::get_db_block] findInst $name] findITerm A]
+
+  if {$level == 0} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return [list $input [list $net] [list $net]]
+  }
+
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+    set index 1
+  } else {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    set index 2
+  }
+  set parts {{} {}}
+  foreach sink $sinks {
+    set half [expr {[lindex $sink $index] < $middle ? 0 : 1}]
+    lset parts $half [concat [lindex $parts $half] [list $sink]]
+  }
+
+  set taps {}
+  set nets [list $net]
+  foreach half {0 1} {
+    if {![llength [lindex $parts $half]]} {
+      continue
+    }
+    lassign [htree_node ${name}_$half [lindex $halves $half] [lindex $parts $half] [expr {$level - 1}] $master $step] \
+      child child_taps child_nets
+    lassign [[$child getInst] getLocation] x y
+    lassign [[$input getInst] getLocation] parent_x parent_y
+    lassign [clock_run ${name}_${half}_run $net $parent_x $parent_y $x $y $master $step 0] branch run_nets
+    $child connect $branch
+    set nets [concat $nets $run_nets]
+    set taps [concat $taps $child_taps]
+    set nets [concat $nets $child_nets]
+  }
+  return [list $input $taps $nets]
+}
+
+# The upper distribution of the sinks of ROOT: LEVELS halvings of their box
+# below a buffer at its centre, so that every tap stands at the same wire
+# length from the root. Returns the tap nets and all nets of the tree.
+proc clock_htree {name root levels master step} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+    }
+  }
+  set box [sink_box $root]
+  lset box 2 [expr {[lindex $box 2] + 0.001}]
+  lset box 3 [expr {[lindex $box 3] + 0.001}]
+  lassign [htree_node $name $box $sinks $levels $master $step] input taps nets
+  $input connect $root
+  puts [format "%s: %d sinks in %.1f %.1f %.1f %.1f um, %d taps" $name [llength $sinks] {*}$box [llength $taps]]
+  return [list $taps $nets]
+}
+
+# Leaf buffers under one tap: the tap's sinks in groups of at most SIZE
+# within DIAMETER um, each behind a buffer at its centroid.
+proc clock_leaves {tap size diameter master} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set sinks {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+    }
+  }
+  set index 0
+  foreach part [clock_gate_split $sinks $size $diameter] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part] * $scale - $width / 2.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part] * $scale}]
+    set net [clock_buffer "[$tap getName]_leaf[incr index]" $master $x $y ""]
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [[$block findInst "[$tap getName]_leaf$index"] findITerm A] connect $tap
+  }
+  return $index
+}
