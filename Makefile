@@ -217,11 +217,13 @@ own_check   = { $(1); } > $(LOGS)/9_$(2).log 2>&1 && echo "PASS $(2)" || { echo 
 signoff: final
 	@failed=0; \
 	signoff run signoff/cfec.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    mode=$$(basename $$sdc .sdc); \
 	    $(call own_check,ODB=$(BUILD)/final.odb SDC=$$sdc CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/clock_tree.tcl,clock_tree_$${mode}_$$corner); \
 	  done; \
+	done; \
+	for corner in SS FF; do \
 	  $(call own_check,ODB=$(BUILD)/final.odb SDC=$(SDC_FUNC) CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/gray_bus.tcl,gray_bus_$$corner); \
 	done; \
 	$(call own_check,ODB=$(BUILD)/final.odb $(OPENROAD) scripts/cell_mix.tcl,cell_mix); \
