@@ -6,8 +6,7 @@ They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added three cases (rows 17 to 19). Each
 row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. A run named ``test=...`` is a
-run of the top-level testbench. Rows whose cover is marked *planned* are not
-covered yet.
+run of the top-level testbench. A row whose run failed stays open.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +50,8 @@ covered yet.
      - The gearbox ignores the marker bit for 1232 groups after each
        alignment and frames at the first marker after that.
      - every bench run (first codewords after alignment compared with the
-       model), ``test=marker_loss``; four-state run *planned*
+       model), ``test=marker_loss``; the four-state run on the routed
+       netlist (run r08, passed)
    * - 4
      - Markers paired a frame apart: lane 1 leads by 40 ns and the search
        starts between the two lanes' markers. Lane 0's frame ``n`` pairs
@@ -87,7 +87,8 @@ covered yet.
      - LVT or SLVT clock cells, trunks on M6 and M7, ICGx2 or larger, the
        clock mux at each root, and ``scan_clk`` balanced after the domain
        trees. Macros clocked a little early.
-     - skew and insertion script on the routed database *planned*
+     - skew and insertion script on the routed database: run r08 failed
+       (core_clk 512.9 ps, scan_clk 634.4 ps at SS), so the row stays open
    * - 8
      - Cell count: the unit table summed to 56,300, not about 50,000, with
        the key equation and the syndrome arrays underestimated.
@@ -124,7 +125,8 @@ covered yet.
      - minor
      - Each synchronizer's stages are consecutive in a chain, and no chain
        ends on a first stage.
-     - scan stitching and ``make check-floorplan`` *planned*
+     - scan stitching, ``make check-floorplan`` and sign-off
+       ``crossings`` (run r08, all passed)
    * - 13
      - Reset latency at the ports: synchronized resets let ``out_valid`` and
        lane capture run two or three cycles on, and an access in the first
@@ -153,7 +155,7 @@ covered yet.
      - minor
      - Feed points where the chip's M8 straps cross the block's M7 straps,
        at a pitch that the integration notes require of the chip.
-     - sign-off ``ir`` *planned*
+     - sign-off ``ir`` (run r08, passed: VDD 2.42%, VSS 2.41%)
    * - 17
      - A long output stall loses corrections: ``out_ready`` low for 300
        cycles from the first beat of codeword ``n``. If only admission
