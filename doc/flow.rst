@@ -400,85 +400,94 @@ held at 1, as sign-off reads them, so that shift mode reaches the flops
 behind the gates. Clock nets are estimated with the M5 resistance and
 routed on M4 to M7.
 
-``flow/cts.tcl`` builds the four functional trees with the functional SDC:
+``flow/cts.tcl`` builds the four functional trees with the functional SDC.
+The structure and its latency budget are in the specification, section
+Clock distribution.
 
-- Each clock mux moves to its clock pin and is held firm, since the tree
-  builder moves the cells that drive a clock net. The port then drives
-  almost no wire.
-- The muxes and the 148 clock gates become SLVT (``AO22x2``, ``INVx2``,
-  ``ICGx2``), and the trees are built from SLVT ``BUFx12f`` and ``BUFx16f``
-  with a ``BUFx24`` root, in clusters of 10 sinks within 20 um, with
-  ``-apply_ndr none``. SLVT gives about 15% less insertion than LVT here.
-  The smaller clusters took core_clk's skew at placement from 205 to
-  182 ps and its worst clock slew from 120 to 67 ps (run r05).
-- ``repair_clock_nets`` buffers every clock wire longer than 60 um. In the
-  first routed pass one leaf net, stretched over a long wire, reached
-  414 ps of slew at SS.
-- The 14 macros' clock pins leave their nets before the build. Afterwards
-  each joins a net of its old tree that only buffers separate from the
-  root, the one whose driver is timed closest to 20 ps ahead of the tree's
-  mean flop, weighed against the distance to the pin.
-  ``reports/4_macro_clocks.txt`` lists the choice for each pin.
-- ``flow/clock_balance.tcl`` balances core_clk's groups of flops. The tree
-  builder puts the clock gates on a tree of their own and pads the free
-  tree with a chain of delay buffers to match it, but it matches the gated
-  branches only coarsely: the mean arrivals of core_clk's 210 groups (the
-  flops behind one gate, or behind one leaf buffer of the free tree) ran
-  from 418 to 602 ps, while each group's own spread was a few ps. The pass
-  first balances the leaves inside each gated tree whose flops spread over
-  20 ps, then the gates and leaves of the whole tree, to the free tree's
-  mean: a group off by more than 10 ps moves its input to the free net
-  whose driver's arrival, plus about 0.1 ps/um of new wire, suits it best,
-  one picosecond of error weighed against two microns of wire; a move that
-  leaves its group no better is undone; a group still early gets ``BUFx2``
-  LVT delay cells at its input. The three domains with clock gates are
-  balanced. Without the undo step the moves loaded the nets that they
-  joined and made other groups late on the lane trees (lane0's skew rose
-  from 89 to 219 ps in a trial); with it, on the placement of this netlist,
-  lane0's skew fell from 96 to 71 ps and lane1's from 128 to 49 ps (run r05).
+- Each clock mux moves to the centre of its domain's flops and is held
+  firm, since the tree builder moves the cells that drive a clock net. The
+  functional clock reaches it through a run of SLVT ``BUFx24`` from its
+  port, one buffer every 120 um at most (``CLOCK_RUN_STEP``). In run r08 the
+  muxes stood at their pins, and core_clk's mux, on the south edge, drove
+  60 um of wire to the tree's root (50 ps and an LVT wire buffer).
+- The muxes and clock gates become SLVT. Every clock gate becomes an SLVT
+  ``ICGx5`` and is cloned by region (``flow/clock_gates.tcl``): its flops
+  are halved at the median of their wider side until each part holds at most
+  16 flops within 20 um, and each part gets a clone at its centroid that
+  shares the gate's inputs. The 149 gates of the netlist become 1,399. A
+  gate then drives its flops directly and stands at the leaf level; behind
+  one wide gate the builder used to grow a second tree six levels deep.
+- The 14 macros' clock pins leave their nets before the build and join the
+  register tree afterwards, on the net whose driver is timed closest to
+  20 ps ahead of the tree's mean flop, weighed against the distance to the
+  pin (``reports/4_macro_clocks.txt``).
+- lane0_clk, lane1_clk and ring_clk get an H-tree of SLVT ``BUFx24``
+  (``flow/clock_htree.tcl``, levels in ``HTREE_LEVELS``): a buffer at the
+  centre of the sinks' box drives the buffers at the centres of its two
+  halves, split across the longer side, so every tap stands at the same wire
+  length from the root; a branch over 120 um gets buffers along it, the same
+  on both halves. A tap stands at the centroid of its own sinks and drives
+  SLVT ``BUFx24`` leaves over groups of at most 24 sinks within 30 um.
+- core_clk gets the tree builder from its mux, SLVT ``BUFx16f`` and
+  ``BUFx24``, clusters of 10 sinks within 20 um, ``-apply_ndr none``, and
+  ``repair_clock_nets`` for wires over 130 um (above the runs' step). On
+  core_clk the H-tree lost to the builder in the trials (the record
+  ``runs/r09_tree_trials.rst``).
+- ``flow/clock_balance.tcl`` then balances the groups of flops of the lanes
+  and the core (the flops behind one clock gate or one leaf buffer): a group
+  off the free tree's mean by more than 10 ps moves its input to the net
+  whose arrival, plus about 0.1 ps/um of new wire, suits it best, one
+  picosecond weighed against two microns; a move that leaves its group no
+  better is undone; a group still early gets ``BUFx2`` LVT delay cells.
 - The SDC is sourced again with ``clock_tree_built`` set, so the port
-  budgets follow the tree. Then ``repair_timing`` for setup and for hold
-  with a 5 ps margin at both corners, and detailed placement. Routing adds
-  delay to the short paths, and the ECO repairs hold again with extracted
-  parasitics; with 15 ps here the first pass of this netlist (run r06)
-  inserted 16,870 hold buffers, 4,277 of them straight at ``SI`` pins and
-  1,156 at macro inputs.
+  budgets follow the tree. Both SDCs hold clock paths to 65 ps of
+  transition (``set_max_transition -clock_path``), which keeps sign-off's
+  60 ps at TT with margin. Then ``repair_timing`` for setup and for hold
+  with a 5 ps margin at both corners, and detailed placement.
 
 ``flow/cts_shift.tcl`` then opens the database with the shift SDC. The
 placement buffers on ``scan_clk`` are removed, and the port buffer becomes
-an SLVT ``BUFx12f`` that drives one chain of buffers to each mux, a buffer
-every 60 um. Each chain is then padded with ``BUFx2`` SLVT at its mux until
-its domain's mean arrival reaches that of the slowest domain. The pads are
+an SLVT ``BUFx24`` that drives one run to each mux, a buffer every 120 um
+at most. Each run is then padded with ``BUFx2`` SLVT at its mux until its
+domain's mean arrival reaches that of the slowest domain. The pads are
 counted down, so no branch passes the target. Hold is then repaired in
 shift mode at both corners. In functional mode the timer already checks
 hold at every ``SI`` pin, but the cross-domain paths are timed only in
 shift mode, where every flop runs on ``scan_clk``.
 
-Figures of run r07 at the tree stage, SS with placement parasitics, from
-``build/cfec/logs/4_1_cts.log``. Flop clock arrivals in ps:
+Figures of run r09 at the tree stage, SS with placement parasitics, from
+``build/cfec/logs/4_1_cts.log`` and ``4_2_cts_shift.log``. Flop clock
+arrivals in ps after balancing, against run r08's:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - as built
-     - balanced
+     - r08
+     - r09
    * - core_clk
-     - 368.3 to 530.4
-     - 440.1 to 495.4
+     - 417.8 to 508.1
+     - 314.7 to 378.6
    * - lane0_clk
-     - 233.4 to 329.9
-     - 259.9 to 331.3
+     - 247.5 to 290.5
+     - 211.5 to 268.9
    * - lane1_clk
-     - 351.0 to 479.3
-     - 376.4 to 425.6
+     - 334.8 to 402.7
+     - 271.3 to 330.8
+   * - scan_clk, mean per domain
+     -
+     - 398.7 (lane0), 401.3 (lane1), 402.7 (core), 409.3 (ring)
 
-Setup repair left -8.2 ps (TNS -8.3 ps) and hold repair inserted 7,083
-buffers in functional mode; in shift mode another 4,184, which left hold at
--0.26 ps before routing. The insertion delay of core_clk, about 470 ps on
-average, stays over the 350 ps limit: the builder's delay buffers, which
-match the free tree to the gated branches, are about a third of it, and
-removing them made the balancing fail (run r05).
+Setup repair left +4.7 ps, and hold repair inserted 3,865 buffers in
+functional mode and 3,171 in shift mode (run r08: 6,168 and 4,056). We
+followed each hold buffer's chain to the pins that it ends on. In functional
+mode 1,436 buffers end at scan inputs (``SI``), 418 at macro inputs and 227
+at ``D`` pins, and the rest at logic gates. In shift mode 999 end at ``D``
+pins and nearly all the rest at logic gates between domains. The ``SDFH``
+checks carry no condition on ``SE``, so in shift mode, where every domain
+runs on ``scan_clk``, the timer checks the functional paths between domains
+too. A capture cycle in test mode (``scan_en`` low, every domain on
+``scan_clk``) uses exactly those paths, so we keep their repair.
 
 
 Routing and finishing

@@ -605,6 +605,73 @@ Clock gates are ``cfec_clock_gate`` wrappers around the kit's integrated
 clock gate, with the test enable on ``scan_en``. Every domain gates its
 large register groups by their enables.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each domain's clock mux stands at the centre of the domain's flops, and
+both of its clocks reach it by the shortest way: the functional clock
+through a buffer run from its port, ``scan_clk`` through a run from the
+north centre. Below the mux, the lanes and the ring get an H-tree whose taps
+drive leaf buffers over groups of flops and clock gates, and ``core_clk``
+gets the tree builder. Every clock gate is cloned by region, so that a gate
+drives at most 16 flops within 20 um directly and sits at the leaf level.
+The macros' clock pins join the register tree about 20 ps ahead of its mean
+flop.
+
+We budget the insertion delay at SS stage by stage. ``scan_clk`` adds its
+run to each mux in place of the functional clock's, so the budget leaves
+that run's margin for it.
+
+.. list-table:: Latency budget at SS (ps), with the tree stage of run r09
+   :header-rows: 1
+
+   * - stage
+     - budget
+     - core_clk
+     - lane0_clk
+     - lane1_clk
+     - ring_clk
+   * - port and run to the mux
+     - 40
+     - 38
+     - 30
+     - 38
+     - 32
+   * - clock mux (``AO22x2``)
+     - 40
+     - 50
+     - 23
+     - 48
+     - 42
+   * - distribution
+     - 180
+     - 216 (seven levels)
+     - 96 (three levels)
+     - 156 (four levels)
+     - 23 (one tap)
+   * - leaf buffer
+     - 40
+     - 41
+     - 40
+     - 43
+     - 23
+   * - clock gate
+     - 30
+     - 33
+     - 20
+     - 46
+     -
+   * - latest flop
+     - 330
+     - 374
+     - 269
+     - 331
+     - 142
+
+``core_clk`` misses its budget in the distribution: the strip is 440 um
+long and the builder needs seven levels to spread 2,500 leaf sinks (clock
+gates and free flops) over it, and the mux takes 50 ps at SS.
+
 
 Crossings
 ---------
