@@ -88,6 +88,55 @@ observed.
 Runs without a reset in traffic must also match the model's counter file
 exactly. This also checks the bench's Chase reference against the model.
 
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run is the sustained run. It measures the throughput and
+gives the activity for the power figure.
+
+- Clocks: ``core_clk`` at 1.000 ns, lane 0 at 442.7 MHz +200 ppm and lane 1
+  at -200 ppm (2.2584 and 2.2593 ns as the run's clock lines report), the far
+  end at -200 ppm, ``ring_clk`` at 5 ns. Lane 1 starts 40 ns after lane 0.
+- Channel errors: each lane word is drawn as clean (weight 80), with one
+  to three bit flips (15), ambiguous, so that the inner decoder erases it
+  (2.5), or wrong after the inner decoder (2.5). An ambiguous or wrong word
+  that would take a codeword's load (two for each error, one for each
+  erasure) past 22 is sent clean. Six codewords in
+  a row (36 to 41) carry errata up to the correction limit in their last 48
+  symbols (15 errors, 12 errors and 6 erasures, 10 and 10, 14 and 2, 8 and
+  14, 13 and 4).
+- ``out_ready`` back-pressure at the specification's duty bound, except
+  around the ends of the measurement window (codewords 12 to 66).
+
+Overflow of an elastic buffer drops a word, which the buffer counts in
+``LANEn_OVERFLOW``, and a full codeword buffer drops a codeword, counted in
+``DROP_FULL``. The run fails unless both counters read 0 at the end and
+every codeword matches the model's. The bench sees the design only at its
+ports, so no assertion watches the read side for underflow directly: a read
+from an empty buffer would repeat or corrupt a word and fail the comparison
+with the model, and the Gray-step assertions on both pointers of the
+elastic buffer stop a pointer that moves by more than one step. Run r08's
+log of the run (``build/signoff/cfec/bench/run.test=workload.log``) ends
+with::
+
+   9543.6 ns: LANE0_CODEWORDS 2460
+   9543.6 ns: LANE0_ERASED 42
+   9543.6 ns: LANE0_CORRECTED 408
+   9543.6 ns: LANE0_OVERFLOW 0
+   9543.6 ns: LANE1_CODEWORDS 2460
+   9543.6 ns: LANE1_ERASED 51
+   9543.6 ns: LANE1_CORRECTED 416
+   9543.6 ns: LANE1_OVERFLOW 0
+   9543.6 ns: RS_CODEWORDS 81
+   9543.6 ns: RS_CORRECTED 74
+   9543.6 ns: RS_UNCORRECTABLE 0
+   9543.6 ns: RS_SYMBOLS 252
+   9543.6 ns: DROP_FULL 0
+   9543.6 ns: 81 codewords delivered, expected 0 to 80, 0 skipped
+   BENCH PASS
+
+with ``FIGURE out_gbps 100.347`` over the window.
+
 Runs
 ----
 
