@@ -175,17 +175,36 @@ picture: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
 
+# Each view of final.odb comes from a session of its own. The SDC of each
+# mode gets its port budgets as numbers, and each timing model's port timing
+# is set against the flat database's at its corner. ASAP7 has one set of
+# extraction rules, so the SS and FF parasitics are the same extraction.
 VIEWS = $(BUILD)/views
+STA   = sta -no_init -no_splash -exit -threads $(THREADS)
+export VIEWS
+
+view_step = { $(1); } > $(LOGS)/8_views_$(2).log 2>&1 || { tail -20 $(LOGS)/8_views_$(2).log; exit 1; }
 
 views: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS) $(REPORTS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	$(OPENROAD) flow/views.tcl > $(LOGS)/8_views.log 2>&1 || { tail -20 $(LOGS)/8_views.log; exit 1; }
-	for mode in func shift; do \
+	@$(call view_step,$(OPENROAD) flow/views.tcl,abstract)
+	@$(call view_step,EXTRACT_INPUT=$(BUILD)/final.odb STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_ss.spef.tmp $(OPENROAD) flow/extract.tcl,extract)
+	mv $(VIEWS)/$(DESIGN)_ss.spef.tmp $(VIEWS)/$(DESIGN)_ss.spef
+	cp $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+	@for mode in func shift; do \
+	  $(call view_step,VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl,sdc_$$mode); \
+	done
+	@for mode in func shift; do \
 	  for corner in ss ff; do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_views_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(LOGS)/8_views_$${mode}_$$corner.log; exit 1; }; \
+	    $(call view_step,VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl,model_$${mode}_$$corner); \
+	  done; \
+	done
+	@for mode in func shift; do \
+	  for corner in ss ff; do \
+	    $(call view_step,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TIMING=flat $(OPENROAD) flow/views_compare.tcl,flat_$${mode}_$$corner); \
+	    $(call view_step,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TIMING=model $(STA) flow/views_compare.tcl,compare_$${mode}_$$corner); \
+	    cat $(REPORTS)/views_compare_$${mode}_$$corner.txt; \
 	  done; \
 	done
 	@ls -l $(VIEWS)

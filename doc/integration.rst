@@ -1,15 +1,30 @@
 Integration notes
 =================
 
-These notes are for the owner of the chip top level, which places eight
-``cfec`` blocks, each fed by two of the sixteen line lanes. They state what
-the block needs from the chip and what the hand-off views contain. Figures
-that come from a layout name the run that produced them in ``runs/``.
+``cfec`` is the receive FEC decoder of one 100G flow. It takes two
+soft-decision line lanes, each on its own recovered clock, decodes the inner
+Hamming code and the RS(544,514) code, and delivers decoded codewords on a
+120-bit valid/ready stream on ``core_clk``. Configuration and counters sit on
+an 8-bit register ring that runs through every block. The chip top level
+places eight blocks, each fed by two of the sixteen line lanes. The block is
+flat, about 135,000 cells and 14 SRAM macros in ASAP7, on an outline of
+488.322 x 125.010 um. Its signal pins are on M4 and M5, its supply pins are
+M7 straps, and it draws nothing above M7.
+
+These notes state what the block needs from the chip and what the hand-off
+views contain. Every figure names the run that produced it. The figures
+here are from run r08, the last run through sign-off, which the record of
+run r08 describes.
+
 
 Hand-off views
 --------------
 
-``make views`` writes, from the final routed database:
+``make views`` writes the views from the final routed database into
+``build/cfec/views/``. Each step runs in a session of its own and logs to
+``build/cfec/logs/8_views_*.log``, and the target fails with the first step
+that fails. The target as a whole has not run yet. Its steps were run one by
+one on run r08's database, and the figures below come from them.
 
 .. list-table::
    :header-rows: 1
@@ -18,46 +33,679 @@ Hand-off views
      - file
      - note
    * - layout
-     - ``build/cfec/views/cfec.gds``
-     - streamed with the platform's layer map, cells as instances
+     - ``cfec.gds``
+     - streamed with the platform's layer map, cells as instances, the
+       SRAM macros as empty cells, since the kit has no layout for them
    * - abstract
-     - ``build/cfec/views/cfec.lef``
-     - pins on their edges, obstructions M1 to M7
-   * - timing model
-     - ``build/cfec/views/cfec_{func,shift}_{ss,ff}.lib``
-     - one view per mode and corner, each written in a session with one
-       corner loaded, from an SDC without a driving cell
+     - ``cfec.lef``
+     - pins on their edges, supply pins on M7, obstructions over the whole
+       outline on M1 to M7
    * - netlist
-     - ``build/cfec/views/cfec.v``
-     - with scan chains and clock tree
+     - ``cfec.v``
+     - with scan chains and clock trees, without fill and taps
    * - parasitics
-     - ``build/cfec/views/cfec_{ss,ff}.spef``
-     -
+     - ``cfec_ss.spef``, ``cfec_ff.spef``
+     - one extraction, since ASAP7 has a single rule deck, so both corners
+       get the same parasitics
    * - constraints
-     - ``flow/cfec_func.sdc``, ``flow/cfec_shift.sdc``
-     - the block's own modes
+     - ``cfec_func.sdc``, ``cfec_shift.sdc``
+     - generated from the project's SDC of each mode, with the port budgets
+       as plain numbers, and readable without any script of this machine
+   * - timing models
+     - ``cfec_{func,shift}_{ss,ff}.lib``
+     - one per mode and corner
+   * - comparison
+     - ``build/cfec/reports/views_compare_{func,shift}_{ss,ff}.txt``
+     - the models' port timing against the flat database's
+
+The abstract written from run r08's database has one obstruction per layer
+from M1 to M7, each over the whole outline, so the chip routes across the
+block on M8 and M9 only. The kit's threshold-voltage implant layers are
+obstructed the same way. The extraction is the flow's own, with the
+platform's via resistances, and on run r08's database it gave a file equal
+to sign-off's SS parasitics apart from the date in its header.
+
+
+Outline and pins
+----------------
+
+The die is 488.322 x 125.010 um. The core sits 2.16 um inside it on every
+side, and that margin holds only the pins and their wires. The block has
+1,225 signal pins on the die edge, each 0.024 x 0.192 um on M5 on the
+north and south edges and 0.192 x 0.024 um on M4 on the east and west edges.
+Positions are pin centres in um from the die's south-west corner, read from
+run r08's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - position
+     - ports, west to east or south to north
+   * - north, M5
+     - x 2.412 to 237.480
+     - lane 0, ``lane0_hard[i]`` then ``lane0_rel[3i]`` to
+       ``lane0_rel[3i+2]`` for bits 0 to 63, then ``lane0_valid``,
+       ``lane0_marker``, ``lane0_clk`` (x 120.156), ``lane0_rst_n``, then
+       bits 64 to 127
+   * - north, M5
+     - x 244.140
+     - ``scan_clk``
+   * - north, M5
+     - x 250.860 to 485.916
+     - lane 1 in the same order, ``lane1_clk`` at x 368.652
+   * - south, M5
+     - x 217.356 to 270.972
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_last``,
+       ``out_data[0]`` to ``[63]``, ``core_clk`` (x 243.948),
+       ``core_rst_n``, ``out_data[64]`` to ``[119]``, ``out_status[0]`` to
+       ``[11]``
+   * - west, M4
+     - y 33.372 to 91.644
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_start``, ``ring_in_data[0]``
+       to ``[7]``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``
+   * - east, M4
+     - y 33.516 to 91.452
+     - ``ring_out_start``, ``ring_out_data[0]`` to ``[7]``, ``scan_out[0]``
+       to ``[15]``
+
+The lane pins face the line equalizer in the north and the stream faces
+the host transmit path in the south, as the specification's section
+Floorplan places them. Each block's ``ring_out_*`` on the east edge feeds
+the next block's ``ring_in_*`` on the west edge.
+
+
+Clocks
+------
+
+Each clock port drives the root of its own tree, a clock mux whose select is
+``test_mode``. The lane clock ports expect the recovered clocks straight
+from the line receivers. All five clocks are asynchronous to each other.
+
+Insertion delay is the late arrival from the clock port, with the SDC's 5%
+derate, at each register and macro clock pin, and skew is its spread. The
+mean is the average over the clock's registers of the arrival midway
+between early and late, which the hand-off SDC takes for the port budgets,
+so a mean can lie below the smallest insertion.
+
+**Figures of run r08**, from the project's clock-tree check on the routed
+database with sign-off's parasitics. They stand until the final run
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - insertion at SS (ps)
+     - skew at SS (ps)
+     - mean at SS (ps)
+     - insertion at FF (ps)
+     - skew at FF (ps)
+     - mean at FF (ps)
+   * - ``lane0_clk``
+     - 2258
+     - 241.7 to 317.8
+     - 76.1
+     - 238.9
+     - 153.1 to 220.0
+     - 66.9
+     - 158.1
+   * - ``lane1_clk``
+     - 2258
+     - 312.7 to 428.1
+     - 115.4
+     - 318.2
+     - 198.0 to 264.9
+     - 66.9
+     - 213.0
+   * - ``core_clk``
+     - 1000
+     - 418.8 to 512.9
+     - 94.1
+     - 417.2
+     - 274.9 to 348.8
+     - 73.9
+     - 279.9
+   * - ``ring_clk``
+     - 5000
+     - 145.7 to 147.8
+     - 2.1
+     - 135.9
+     - 93.8 to 96.1
+     - 2.3
+     - 88.2
+   * - ``scan_clk``
+     - 10000
+     - 519.0 to 634.4
+     - 115.4
+     - 512.2
+     - 327.0 to 414.8
+     - 87.9
+     - 339.4
+
+In run r08 the trees of ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss
+the specification's 350 ps insertion and 80 ps skew at SS, and ``scan_clk``
+misses both at FF as well.
+
+
+Port budgets and the hand-off SDC
+---------------------------------
+
+The project's SDC of each mode takes every port budget from the clock
+arrival at one register, the one nearest the clock's mean arrival in the
+layout, through ``at_mean_arrival`` of the sign-off tool. The hand-off SDC
+(``cfec_func.sdc``, ``cfec_shift.sdc``) holds the same clocks, uncertainties,
+derates, case settings, the assumed driver and load of every port, and the
+exceptions, each with its reason, but writes the budgets as plain numbers
+against the mean arrival of the final layout:
+
+- an input delay adds the mean and an output delay subtracts it,
+- a ``-max`` delay, for setup, takes the mean at SS, where setup is signed
+  off,
+- a ``-min`` delay, for hold, takes the mean at FF, where hold is tightest.
+
+For example, the lane inputs' 900 ps budget becomes an input delay of
+1138.9 ps against ``lane0_clk`` (900 plus 238.9), and the output stream's
+-30 ps hold budget becomes an output delay of -309.9 ps (-30 less 279.9).
+The file lists the means it used in a comment.
+
+Sign-off took the reference register's arrival with the SDC's 5% derates,
+late for setup and early for hold, while the mean carries none. So even at
+its own corner each check differs from sign-off's by about 5% of the
+insertion delay plus the reference register's offset from the mean. Read at
+SS, hold is moreover pessimistic at the inputs and optimistic at the outputs
+by about the difference of the two means less that derate, 106 ps for
+``core_clk`` and 134 ps for ``scan_clk`` in run r08. The comparison below
+gives both effects for every port group.
+
+
+Timing models
+-------------
+
+Each Liberty model is written by OpenSTA in a session with one corner
+loaded, since with several the fast view would get the slow corner's
+clock-to-output. It is written from a copy of the project's SDC without
+``set_driving_cell``, which the model would otherwise count into every arc.
+The models carry these limits of the writer:
+
+- They have no on-chip variation. OpenSTA sets the SDC's derates aside
+  while it writes a model, so the model's setup and hold arcs are nominal,
+  and the 10% derate on the macros is missing as well.
+- Each output has one clock-to-output arc, the late one, which the timer
+  uses for hold as well.
+- The bound of 800 ps from each reset port to its synchronizer ignores the
+  clock latency in the flat timing, while the model's arc is a setup check
+  against the clock pin, which counts it.
+
+We read each model back into a fresh OpenSTA session with only the model,
+the kit's buffer library for the SDC's driving cell and a one-instance
+wrapper as the top, read the hand-off SDC of the mode, and took the worst
+slack from each input group and to each output group. The flat timing is
+``final.odb`` with the extracted parasitics and the project's SDC, in
+OpenROAD. The tables give the worst slack in ps of each view and the part
+of the difference that comes from the hand-off SDC's numbers. The rest of
+the difference is the model's. They come from run r08's database.
+
+At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup, flat
+     - setup, model
+     - of which SDC
+     - hold, flat
+     - hold, model
+     - of which SDC
+   * - func, lane 0 inputs
+     - 999.1
+     - 1045.1
+     - +18.4
+     - 104.2
+     - 45.2
+     - -62.5
+   * - func, lane 1 inputs
+     - 968.4
+     - 1024.8
+     - +24.0
+     - 98.6
+     - 35.1
+     - -81.3
+   * - func, ``out_ready``
+     - 53.8
+     - 117.4
+     - +31.6
+     - 98.3
+     - 17.2
+     - -105.8
+   * - func, output stream
+     - 195.2
+     - 165.3
+     - -31.6
+     - 68.0
+     - 197.7
+     - +105.8
+   * - func, ring inputs
+     - 2451.1
+     - 2492.1
+     - +10.8
+     - 80.2
+     - 54.0
+     - -36.9
+   * - func, ring outputs
+     - 2176.7
+     - 2168.5
+     - -10.8
+     - 419.3
+     - 470.2
+     - +36.9
+   * - func, ``scan_in[0:1]``
+     - 1499.2
+     - 1538.8
+     - +18.4
+     - 69.5
+     - 22.2
+     - -62.5
+   * - func, ``scan_in[2:3]``
+     - 1389.4
+     - 1444.1
+     - +24.0
+     - 82.8
+     - 31.9
+     - -81.3
+   * - func, ``scan_in[4:14]``
+     - 90.3
+     - 160.4
+     - +31.6
+     - 51.4
+     - -29.9
+     - -105.8
+   * - func, ``scan_in[15]``
+     - 4213.7
+     - 4240.3
+     - +10.8
+     - 80.7
+     - 54.9
+     - -36.9
+   * - func, ``scan_out[0:1]``
+     - 1118.0
+     - 1101.4
+     - -18.4
+     - 466.2
+     - 548.0
+     - +62.5
+   * - func, ``scan_out[2:3]``
+     - 1371.5
+     - 1349.3
+     - -24.0
+     - 261.6
+     - 362.5
+     - +81.3
+   * - func, ``scan_out[4:14]``
+     - 42.2
+     - 12.3
+     - -31.6
+     - 137.6
+     - 264.9
+     - +105.8
+   * - func, ``scan_out[15]``
+     - 3894.7
+     - 3885.6
+     - -10.8
+     - 436.3
+     - 491.3
+     - +36.9
+   * - func, resets
+     - 576.4
+     - 775.0
+     - 0.0
+     - false path
+     - false path
+     -
+   * - shift, ``scan_in``
+     - 7256.3
+     - 7336.8
+     - +39.2
+     - 32.3
+     - -69.1
+     - -133.5
+   * - shift, ``scan_out``
+     - 7082.5
+     - 7048.8
+     - -39.2
+     - 139.1
+     - 294.4
+     - +133.5
+   * - shift, lane inputs
+     - 7349.9
+     - 7429.2
+     - +39.2
+     - 26.9
+     - -86.1
+     - -133.5
+   * - shift, resets
+     - 7392.0
+     - 7466.1
+     - +39.2
+     - 52.1
+     - -49.6
+     - -133.5
+   * - shift, ``out_ready``, ring inputs
+     - 7219.8
+     - 7293.8
+     - +39.2
+     - 46.5
+     - -54.9
+     - -133.5
+   * - shift, output stream, ring outputs
+     - 7049.8
+     - 7017.0
+     - -39.2
+     - 99.4
+     - 257.1
+     - +133.5
+
+Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - hold, flat
+     - hold, model
+     - of which SDC
+   * - func, lane 0 inputs
+     - 63.3
+     - 83.1
+     - +11.7
+   * - func, lane 1 inputs
+     - 56.4
+     - 83.5
+     - +15.7
+   * - func, ``out_ready``
+     - 34.0
+     - 69.6
+     - +19.3
+   * - func, output stream
+     - 16.8
+     - 13.0
+     - -19.3
+   * - func, ring inputs
+     - 34.4
+     - 47.5
+     - +6.6
+   * - func, ring outputs
+     - 215.5
+     - 216.3
+     - -6.6
+   * - func, ``scan_in[0:1]``
+     - 32.8
+     - 53.8
+     - +11.7
+   * - func, ``scan_in[2:3]``
+     - 32.2
+     - 65.3
+     - +15.7
+   * - func, ``scan_in[4:14]``
+     - 29.2
+     - 64.6
+     - +19.3
+   * - func, ``scan_in[15]``
+     - 41.4
+     - 54.9
+     - +6.6
+   * - func, ``scan_out[0:1]``
+     - 239.2
+     - 238.4
+     - -11.7
+   * - func, ``scan_out[2:3]``
+     - 138.3
+     - 135.7
+     - -15.7
+   * - func, ``scan_out[4:14]``
+     - 70.7
+     - 62.7
+     - -19.3
+   * - func, ``scan_out[15]``
+     - 229.1
+     - 231.7
+     - -6.6
+   * - shift, ``scan_in``
+     - 17.4
+     - 62.4
+     - +24.6
+   * - shift, ``scan_out``
+     - 74.7
+     - 61.7
+     - -24.6
+   * - shift, lane inputs
+     - 5.0
+     - 48.3
+     - +24.6
+   * - shift, resets
+     - 17.8
+     - 61.4
+     - +24.6
+   * - shift, ``out_ready``, ring inputs
+     - 21.0
+     - 65.0
+     - +24.6
+   * - shift, output stream, ring outputs
+     - 50.8
+     - 41.9
+     - -24.6
+
+What the tables show:
+
+- Setup at SS. The models are 16 to 41 ps optimistic at the inputs, since
+  they carry no derate, and within 7 ps at the outputs, where the
+  clock-to-output arc is derated like any cell. The SDC's numbers leave out
+  the reference register's late derate, which makes setup 11 to 39 ps
+  easier at the inputs and as much harder at the outputs.
+- Hold at FF. The inputs come out 13 to 45 ps optimistic against sign-off.
+  About half of it is the SDC's mean without the early derate, the other
+  half the model's missing derate. The outputs come out within 13 ps. The
+  gap matters most on the lane inputs in shift mode, 5.0 ps flat against
+  48.3 ps with the model.
+- Hold at SS. The FF mean makes input hold pessimistic by about the
+  difference of the two means. ``scan_in[4:14]`` in functional mode and
+  every input group in shift mode read negative with the model, while the
+  flat timing passes.
+- Resets. The model is 199 ps optimistic at SS and 117 ps at FF, about the
+  clock latency that its arc counts and the flat bound ignores.
+
+The models thus suit setup and budgeting at the chip level. For hold at the
+ports we recommend the netlist with the parasitics. With the hand-off SDC at
+FF it is then off from sign-off by the SDC's part alone, at most 25 ps
+optimistic at the inputs.
+
+
+Scan
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, every clock mux passes
+``scan_clk`` at 100 MHz and every clock gate is open. ``test_mode`` must be
+static. The tester drives every input and strobes every output on
+``scan_clk``, with 2.0 ns in and out. In functional mode ``test_mode`` and
+``scan_en`` are 0, and each scan port is timed on the clock of its chain's
+domain with the output stream's budget.
+
+The flop used has only an inverted output, so every stage of a chain
+inverts. After ``L`` rising edges ``scan_out[i]`` gives the bit shifted in
+``L`` edges earlier, inverted when ``L`` is odd. Chains of run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain, functional clock
+     - flops
+     - ``scan_out`` inverted
+   * - 0
+     - lane 0, ``lane0_clk``
+     - 858
+     - no
+   * - 1
+     - lane 0, ``lane0_clk``
+     - 865
+     - yes
+   * - 2
+     - lane 1, ``lane1_clk``
+     - 867
+     - yes
+   * - 3
+     - lane 1, ``lane1_clk``
+     - 856
+     - no
+   * - 4
+     - core, ``core_clk``
+     - 1053
+     - yes
+   * - 5, 6, 7
+     - core, ``core_clk``
+     - 1051 each
+     - yes
+   * - 8
+     - core, ``core_clk``
+     - 1059
+     - yes
+   * - 9
+     - core, ``core_clk``
+     - 1061
+     - yes
+   * - 10 to 13
+     - core, ``core_clk``
+     - 1051 each
+     - yes
+   * - 14
+     - core, ``core_clk``
+     - 1052
+     - no
+   * - 15
+     - ring, ``ring_clk``
+     - 65
+     - yes
+
+The 16 chains hold 15,093 flops. The longest, chain 9, needs 1,061 shift
+cycles, 10.6 us at 100 MHz.
+
+
+Resets
+------
+
+The four reset ports are active low and asynchronous, and the chip may drive
+them from any clock. Each reaches only its domain's two-flop reset
+synchronizer, and the block bounds the path from the port to the first stage
+to 800 ps, which run r08 met with 576.4 ps to spare at SS, worst on
+``core_rst_n``. The specification, section Resets, gives the timing at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domain clock
+     - minimum length
+   * - ``lane0_rst_n``, ``lane1_rst_n``
+     - ``lane0_clk``, ``lane1_clk``
+     - 64 cycles, 144.5 ns
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 64 cycles, 64 ns
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 64 cycles, 320 ns
+
+- The first reset after power-up asserts all four together, each for at
+  least its minimum length. After that each may be asserted alone.
+- The block needs no release order. Each domain leaves reset at the third
+  rising edge of its own clock that samples the release, every destination
+  captures the configuration within one handshake round after its release,
+  and the core flushes both elastic buffers until 127 core cycles after the
+  later lane has left reset.
+- A core reset can end a codeword on the stream without ``out_last``. The
+  transmit path must discard such a codeword.
+
+
+Power
+-----
+
+VDD and VSS are 22 M7 straps each, 0.544 um wide, running the height of the
+core from y 2.151 to 122.859 um. Each VSS strap lies 0.096 um west of a VDD
+strap, and the pairs repeat every 21.6 um from x 12.688 to 467.472 um.
+
+Sign-off's static IR analysis of run r08 held each M7 pin at the ideal
+supply over its whole length. On that assumption the worst drop was 2.42% on
+VDD and 2.41% on VSS (16.9 mV of 0.7 V at TT, at the lane 0 register files),
+against the 3% that the specification allows the block. The block thus uses
+2.42 of its 3%, and 0.58% (4.1 mV) is left for the drop along the M7 straps
+between the chip's feed points. The chip's own drop down to the M7 pins is
+the chip's budget and comes on top.
+
+We therefore ask the chip for M8 straps of both nets across the whole
+block, with vias at every crossing of an M7 strap, no more than 12 um apart
+for each net. This rests on an estimate, not on a run. At the block's mean
+current of 8.2 mA per strap, spread evenly over its length, and with M7 at
+0.401 ohm per square as sign-off's IR analysis takes it, a strap fed every
+``p`` um adds about 6.3 ``p`` squared microvolts. Feeds 12 um apart add
+0.9 mV, a fifth of what is left. No run has yet analysed the drop with feed
+points at a finite M8 pitch.
+
+The block drew 126.8 mW at TT on the bench workload in run r08, of which
+94.5 mW in the macros, 12.7 mW in the clock network, 7.9 mW in the registers
+and 11.8 mW in logic. The macros' share rests on the power that their
+Liberty and the specification state, so the total and the IR figure are
+estimates.
+
+
+Macros
+------
+
+The 14 macros, eight ``fakeram_256x64``, two ``fakeram7_64x256`` and four
+``fakeregfile_64x64``, have a typical timing view only, which serves at SS
+and at FF. Sign-off derates their cell delays by 10% (0.90 early, 1.10 late)
+instead of a corner view. Every figure that rests on them is an estimate,
+namely the timing of paths into and out of the macros, the macros' power and
+with it the IR drop. The hand-off models leave this derate out as well, as
+every derate. The lane inputs and the output stream start or end at
+registers (the specification, section Timing budgets), so the models' arcs
+on those ports pass through no macro. The macros have no layout in the kit,
+and the GDS holds them as empty cells.
+
+
+Keep-outs and the layers above
+------------------------------
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip places
+nothing inside the outline and routes across it on M8 and M9 only. The
+block draws nothing above M7, and M8 and M9 are free for the chip's supply
+grid and its routing. The macro halos and the soft placement blockages in
+the macro channels lie inside the core and need nothing from the chip. The
+pins sit on the die edge, so the chip reaches them from outside the outline
+on M5 on the north and south edges and on M4 on the east and west edges.
+
 
 Requirements on the chip
 ------------------------
 
-- Supplies. The block's VDD and VSS pins are its M7 straps. The chip's M8
-  straps must cross them with vias at every crossing, at the strap pitch
-  stated in ``doc/flow.rst``, because the block's IR drop budget assumes
-  feed points there.
-- Clocks. Each clock port drives the root of its own tree (the clock mux).
-  The lane clock ports expect the recovered clocks straight from the line
-  receivers. ``scan_clk`` enters at the north centre.
-- Resets. The four reset ports are asynchronous and may be driven by any
-  clock. The first reset after power-up must assert all four together,
-  each for at least 64 cycles of its own clock.
+- Supplies. M8 straps of both nets cross the block at most 12 um apart for
+  each net, with vias at every crossing of the M7 straps.
+- Clocks. The lane clocks come straight from the line receivers,
+  ``core_clk`` runs at 1.0 GHz, ``ring_clk`` at 200 MHz shared along the
+  ring and ``scan_clk`` at 100 MHz from the tester.
+- Resets. All four are asserted together after power-up, each for at least
+  64 cycles of its own clock.
 - Ring. ``ring_in_*`` of the first block comes from the host, and each
   block's ``ring_out_*`` feeds the next block's ``ring_in_*``. The hop count
-  in a frame addresses the block by its place on the ring.
-- Scan. ``test_mode`` must be static. In shift mode ``scan_en`` and
-  ``test_mode`` are 1 and every flip-flop shifts on ``scan_clk``.
+  in a frame addresses a block by its place on the ring.
+- Scan. ``test_mode`` is static, and 1 together with ``scan_en`` while the
+  chains shift.
+
 
 Status
 ------
 
-The block is not signed off yet. The README gives the targets table and the
-open items.
+The block is not signed off yet. The README's sections Targets and Status
+give the figures of run r08 and the open items.

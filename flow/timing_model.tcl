@@ -2,7 +2,7 @@
 # view would get the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set views $::env(BUILD)/views
+set views $::env(VIEWS)
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat [expr {$corner eq "ss" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] $::env(MACRO_LIBS)] {

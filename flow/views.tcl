@@ -1,10 +1,15 @@
 read_db $::env(BUILD)/final.odb
-set views $::env(BUILD)/views
+set views $::env(VIEWS)
 set block [ord::get_db_block]
 
-# ABSTRACT AND NETLIST
+# ABSTRACT
 
-write_abstract_lef $views/$::env(DESIGN).lef
+# Each layer in use is obstructed over the whole outline, so that the chip
+# routes over the block on M8 and M9 only. By default the abstract lists every
+# shape, 135,000 rectangles on M1 to M7, and leaves the gaps between them open.
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+
+# NETLIST
 
 set physical {}
 foreach inst [$block getInsts] {
@@ -13,11 +18,3 @@ foreach inst [$block getInsts] {
   }
 }
 write_verilog -remove_cells [lsort -unique $physical] $views/$::env(DESIGN).v
-
-# PARASITICS
-
-# ASAP7 has one set of extraction rules, so both corners get the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {ss ff} {
-  write_spef $views/$::env(DESIGN)_$corner.spef
-}
