@@ -583,14 +583,29 @@ hold buffers and rerouted 1,712 nets to 0 violations in 21:50 (peak
 Hand-off views
 --------------
 
-``make views`` writes ``build/cfec/views/`` from ``final.odb``: the GDS, an
-abstract LEF (``write_abstract_lef``), the netlist without fill and taps,
-the extracted SPEF (ASAP7 has one set of extraction rules, so the SS and FF
-files are the same), both SDC files, and one Liberty timing model per mode
-and corner. Each timing model is written in a session with one corner
-loaded, from a copy of the SDC without ``set_driving_cell``. With several
-corners loaded every view would get the slow clock-to-output, and the
-driving cell would be counted into every arc.
+``make views`` writes ``build/cfec/views/`` from ``final.odb``, each view in
+a session of its own:
+
+- the GDS, and an abstract LEF (``write_abstract_lef -bloat_occupied_layers``)
+  with one obstruction per layer from M1 to M7 over the whole outline;
+- the netlist without fill and taps;
+- the SPEF from ``flow/extract.tcl``, copied for FF, since ASAP7 has one set
+  of extraction rules;
+- one SDC per mode (``flow/views_sdc.tcl``), which sources the project's SDC
+  with the tree built and writes every constraint again with the port
+  budgets as numbers: input delay is the budget plus the mean clock arrival
+  at the registers, output delay the budget minus it, the SS mean for
+  ``-max`` and the FF mean for ``-min``. Exceptions keep their reasons;
+- one Liberty timing model per mode and corner (``flow/timing_model.tcl``),
+  each in a session with one corner loaded, from a copy of the SDC without
+  ``set_driving_cell``. With several corners loaded every view would get
+  the slow clock-to-output, and the driving cell would be counted into
+  every arc;
+- ``flow/views_compare.tcl`` reads each model into plain OpenSTA with the
+  hand-off SDC and compares the worst slack of each port group with the
+  flat timing of ``final.odb`` at the same corner
+  (``reports/views_compare_<mode>_<corner>.txt``). The differences are in
+  the integration notes.
 
 
 Sign-off
@@ -601,7 +616,8 @@ Sign-off
 project's scripts on ``final.odb`` with the parasitics that sign-off
 extracted (``build/signoff/cfec/parasitics/*.spef``):
 
-- ``clock_tree.tcl`` with each SDC at SS and FF,
+- ``clock_tree.tcl`` with each SDC at SS, TT and FF (TT for the clock-pin
+  slew that sign-off judges there),
 - ``gray_bus.tcl`` at SS and FF,
 - ``cell_mix.tcl``, ``check_floorplan.tcl``, ``four_state.sh`` and
   ``scan_shift.sh``.
