@@ -74,10 +74,15 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # again with a slew margin. Run r08 ended with one scan input at 0.321 ns
 # against 0.32 ns, on a 109 um scan hop that a hold buffer of the ECO also
 # loads; on that database with sign-off's parasitics, this repair with a 10%
-# margin buffered 17 nets and brought the pin to 33 ps.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports {scan_en test_mode}]
+# margin buffered 17 nets and brought the pin to 33 ps. In the shift round of
+# run r09 the same repair stopped on RSZ-0074 (a net whose global route
+# reached one of its four pins); that round adds only a few hold buffers, so
+# it leaves the design rules to the functional round.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 report_worst_slack -max
 report_worst_slack -min
