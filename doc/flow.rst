@@ -478,6 +478,26 @@ arrivals in ps after balancing, against run r08's:
      -
      - 398.7 (lane0), 401.3 (lane1), 402.7 (core), 409.3 (ring)
 
+The trees of run r09's finished layout, drawn by ``make picture``
+(``flow/picture.tcl``): tree nets in yellow, buffers, muxes and clock gates
+in red, the flops and macros of the clock in green. The scan_clk picture
+shows its own runs to the four muxes in cyan.
+
+.. image:: images/clock_core_clk.png
+   :alt: core_clk tree
+
+.. image:: images/clock_lane0_clk.png
+   :alt: lane0_clk tree
+
+.. image:: images/clock_lane1_clk.png
+   :alt: lane1_clk tree
+
+.. image:: images/clock_ring_clk.png
+   :alt: ring_clk tree
+
+.. image:: images/clock_scan_clk.png
+   :alt: scan_clk distribution
+
 Setup repair left +4.7 ps, and hold repair inserted 3,865 buffers in
 functional mode and 3,171 in shift mode (run r08: 6,168 and 4,056). We
 followed each hold buffer's chain to the pins that it ends on. In functional
