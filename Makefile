@@ -143,8 +143,9 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum | $(BUILD)/4_cts.odb $(CORNER_LIBS)
 	mv $@.tmp $@
 
 # Timing repair on the routed design with its extracted parasitics, then
-# routing of the nets that changed: a functional round, and a round of hold
-# repair in shift mode on the parasitics extracted after the first.
+# routing of the nets that changed: a functional round, a round of hold
+# repair in shift mode on the parasitics extracted after the first, and a
+# round of design rules on the parasitics extracted after the second.
 $(BUILD)/6_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/5_route.odb STAGE_OUTPUT=$(BUILD)/5_route.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 || { tail -20 $(LOGS)/6_extract.log; exit 1; }
 	mv $(BUILD)/5_route.spef.tmp $(BUILD)/5_route.spef
@@ -153,8 +154,13 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
 	mv $(BUILD)/6_1_eco.odb.tmp $(BUILD)/6_1_eco.odb
 	EXTRACT_INPUT=$(BUILD)/6_1_eco.odb STAGE_OUTPUT=$(BUILD)/6_1_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_1_extract.log 2>&1 || { tail -20 $(LOGS)/6_1_extract.log; exit 1; }
 	mv $(BUILD)/6_1_eco.spef.tmp $(BUILD)/6_1_eco.spef
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_1_eco.odb ECO_SPEF=$(BUILD)/6_1_eco.spef STAGE_OUTPUT=$@.tmp \
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_1_eco.odb ECO_SPEF=$(BUILD)/6_1_eco.spef STAGE_OUTPUT=$(BUILD)/6_2_eco.odb.tmp \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS)/6_2_eco_shift.log 2>&1 || { tail -20 $(LOGS)/6_2_eco_shift.log; exit 1; }
+	mv $(BUILD)/6_2_eco.odb.tmp $(BUILD)/6_2_eco.odb
+	EXTRACT_INPUT=$(BUILD)/6_2_eco.odb STAGE_OUTPUT=$(BUILD)/6_2_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_2_extract.log 2>&1 || { tail -20 $(LOGS)/6_2_extract.log; exit 1; }
+	mv $(BUILD)/6_2_eco.spef.tmp $(BUILD)/6_2_eco.spef
+	ECO_MODE=rules ECO_INPUT=$(BUILD)/6_2_eco.odb ECO_SPEF=$(BUILD)/6_2_eco.spef STAGE_OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/eco.tcl > $(LOGS)/6_3_eco_rules.log 2>&1 || { tail -20 $(LOGS)/6_3_eco_rules.log; exit 1; }
 	mv $@.tmp $@
 
 # The database and DEF are written before any extraction, which would drop the router's patches.

@@ -1,10 +1,11 @@
 # One round of repair on a routed database, in the mode that ECO_MODE names:
 # in func, design rules, clock wires, setup and hold; in shift, hold only,
 # since the functional round cannot see the paths that only shift mode
-# times (crossings, whose clocks are one in shift, and the scan ports).
+# times (crossings, whose clocks are one in shift, and the scan ports); in
+# rules, design rules only, on the extraction of the last round's routing.
 set mode $::env(ECO_MODE)
 set stage_input $::env(ECO_INPUT)
-set stage_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+set stage_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) rules $::env(SDC_FUNC)] $mode]
 set ::clock_tree_built 1
 source flow/load.tcl
 
@@ -67,7 +68,9 @@ if {$mode eq "func"} {
   repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$mode ne "rules"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Hold buffers load nets that repair_design has already passed, and routing
 # adds to the estimate of a changed net, so the design rules are repaired
@@ -77,8 +80,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # margin buffered 17 nets and brought the pin to 33 ps. In the shift round of
 # run r09 the same repair stopped on RSZ-0074 (a net whose global route
 # reached one of its four pins); that round adds only a few hold buffers, so
-# it leaves the design rules to the functional round.
-if {$mode eq "func"} {
+# it leaves the design rules to the functional round and the last one. After
+# run r09's shift round, 94 pins on the scan_en tree to the clock gates'
+# clones stood at up to 502 ps against Liberty's 320 ps at SS, with sign-off's
+# parasitics; one repair with the 10% margin on that extraction cleared them.
+if {$mode ne "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
