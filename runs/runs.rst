@@ -108,3 +108,25 @@ in the record.
      - 135,144
      - 18,029
      - ``r08_clean_pass.rst``
+   * - r09 trials
+     - 98d9cb7 and earlier working copies, on r08's scan database
+     - clock trees, before repair
+     -
+     -
+     -
+     -
+     -
+     - 135,144
+     - 18,029
+     - ``r09_tree_trials.rst``
+   * - r09
+     - 0596ec0 (clean checkout, 12 threads); shift ECO round again at 91b5c33
+     - GDS and the whole sign-off
+     - -0.08 (sign-off, SS, without the parasitics of 108 clock nets)
+     - -0.08
+     - +3.2
+     - 0
+     - 0
+     - 135,144
+     - 18,029
+     - ``r09_clean_pass.rst``

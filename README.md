@@ -9,82 +9,84 @@ RS(544,514) with erasures. Decoded codewords leave on a 120-bit valid/ready
 stream, and configuration and counters sit on an 8-bit register ring. The
 block is one flat level, `cfec`, in ASAP7 with 14 SRAM macros.
 
-![routed layout](doc/images/cfec_route.png)
+![placement of run r09, units coloured](doc/images/cfec_units.png)
 
-The picture is the finished layout of run r08 (flow of commit 579f5e0),
-written by `make picture` (`flow/picture.tcl`) from `final.odb`, with the
-supply grid hidden: lane logic along the north edge, register files at the
-centre, deinterleaver and codeword buffer macros along the south edge.
-Figures below name their run in `runs/runs.rst`.
+The picture is run r09's finished layout, drawn by `make picture`
+(`flow/picture.tcl`) with routing, power and fill hidden: lane 0 (green) and
+lane 1 (cyan) along the north edge, the elastic buffer register files at the
+centre, the syndromes (purple), key equation (red), Chien search and Forney
+(magenta) and codeword buffer (dark green) across the middle, and the
+deinterleaver (blue) and codeword buffer macros along the south edge. The
+ring (yellow) sits at the west end. Figures below name their run in
+`runs/runs.rst`.
 
 ## Targets
 
-Figures of run r08 come from `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 579f5e0 (RTL of
-c4c7cd1): the whole flow, the whole sign-off run and the project's scripts
-on the routed database with sign-off's parasitics.
+Run r09 is the last run through sign-off: `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 0596ec0 (RTL of
+c4c7cd1), with the ECO's shift round run again at commit 91b5c33 after it
+stopped (`runs/r09_clean_pass.rst`). Its clock nets of the new trees had no
+parasitics at sign-off (see Status), so its timing figures leave their wire
+out and are marked as such; figures of run r08 stand where r09 has none.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput (bench workload) | at least 100 Gb/s | 100.35 Gb/s | r08 sign-off bench |
-| bench, coverage, mutants, gate simulation | all pass, 90%, 85% / 70% | all pass: 12 runs, gate-level on both netlists, coverage, mutants | r08 |
-| netlist against RTL (`rtl`) | proved | every register paired; 29 of 47,390 compare points rest on random cycles, none differs | r08 |
-| setup, SS, functional | slack at least 0 | +0.3 ps (core_clk, a Chien search clock gate's enable) | r08 |
-| hold, all corners and modes | slack at least 0 | +5.0 ps worst (FF shift), +5.9 ps FF functional | r08 |
-| clock insertion | at most 350 ps | SS: core_clk 512.9 ps, lane1 428.1, scan_clk 634.4; FF: within 350 except scan_clk 414.8 | r08 |
-| clock skew | at most 80 ps | SS: core_clk 94.1 ps, lane1 115.4, lane0 76.1, ring 2.1, scan_clk 115.4; FF: scan_clk 87.9, the rest within | r08 |
-| clock slew | sign-off's 60 ps at TT | one pin at 61.1 ps (lane 0 request synchronizer) | r08 |
-| signal slew | Liberty's limit | one scan input at 0.321 ns against 0.32 ns at SS | r08 |
+| throughput (bench workload) | at least 100 Gb/s | 100.35 Gb/s | r09 sign-off bench |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | all pass | r09 |
+| gate simulation | all pass | synthesized netlist passes; the final netlist could not be read (net names) | r09 |
+| netlist against RTL (`rtl`, `equiv`) | proved | r09 could not read its netlist; with the renamed netlist, equiv and structure pass | r09 copy |
+| setup, SS, functional | slack at least 0 | -0.08 ps on one endpoint, without the clock nets' parasitics | r09 |
+| hold, all corners and modes | slack at least 0 | +3.2 ps worst, without the clock nets' parasitics | r09 |
+| clock insertion, SS | at most 350 ps | core_clk 380.8 ps, lane0 205.5, lane1 228.1, ring 109.0, scan_clk 434.6 (clock runs and H-trees without wire) | r09 |
+| clock skew, SS and FF | at most 80 ps | SS: core_clk 84.7 ps, lanes 46.9 and 49.5, scan_clk 138.6; FF: core_clk 71.3, scan_clk 108.5 | r09 |
+| clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's clocks check passed; one clock gate clone's clock pin at 111.7 ps (TT), 112.0 (SS) | r09 |
+| signal slew | Liberty's limit | 94 `SE` pins of clock gates up to 0.502 ns against 0.32 ns at SS | r09 |
 | Gray bus spread and path | 250 ps, 800 ps | pass at SS and FF: spread at most 194.6 ps, longest path 662.4 ps (SS) | r08 |
 | SLVT share | at most 32% | 1.6% of 150,512 instances | r08 |
-| utilization, aspect ratio | 53%, 4:1 | 52.9% routed, core 484.00 x 120.69 um (4.01:1) | r08 |
-| routing layers, DRC, LVS | M1 to M7, clean | M1 to M7; routing, DRC and LVS checks pass | r08 |
-| static IR drop | 3% per rail | VDD 2.42%, VSS 2.41% (ideal supplies over the M7 pins) | r08 |
-| power | | 126.8 mW at TT on the bench workload | r08 |
-| cells | planned 135,000 (corrected from about 50,000), at most 270,000 | 135,144 synthesized at NUM_LRP = 2 | r08 |
+| utilization, aspect ratio, die area | 53%, 4:1, at most 61,050 um2 | core 484.00 x 120.69 um (4.01:1), die 61,045 um2 | r09 |
+| routing layers, DRC, LVS | M1 to M7, clean | routing, DRC and LVS checks pass | r09 |
+| static IR drop | 3% per rail | r09 could not read its netlist; r08: VDD 2.42%, VSS 2.41% | r08 |
+| power | | r09 could not read its netlist; r08: 126.8 mW at TT on the bench workload | r08 |
+| cells | planned 135,000 (corrected from about 50,000), at most 270,000 | 135,144 synthesized at NUM_LRP = 2 | r09 |
 
 ## Status
 
-The block is **not signed off**. Run r08 ran `make signoff` from a clean
-checkout (commit 579f5e0, 12 threads, empty `HOME` and build folder): the
-flow took 2 h 20 min to GDS and the sign-off run 90 min. It ended with
-`SIGNOFF FAIL`: 24 checks passed; rtl and slack failed only because
-pending rows for misses that are now closed were still listed (sign-off:
-"nothing fails under the pending row ... remove the row"), clocks failed on
-one clock pin, and electrical was open on one pin. Those rows have been
-removed and the two new misses listed. With the new list, rtl alone was
-run again on the same database and passed (7 of 7 items); slack, clocks and
-electrical were not run again.
+The block is **not signed off**. Run r09 ended with `SIGNOFF FAIL`: 18
+checks passed (lock, size, design, bench, coverage, mutants, placement,
+lvs, drc, grid, corners, exceptions, constrained, clocks, sdc, macros,
+routing, goals).
 
-Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
-structure, crossings, placement, macros, grid, routing, power, ir, drc
-(the deck samples 128 of the die's 637 windows), lvs, corners, parasitics,
-sdc, constrained, exceptions and goals. Closed since run r07: the
-netlist's comparison with the RTL (arrays mapped word by word in
-synthesis), every setup and hold miss in both modes (an ECO that times its
-changed nets with estimates, and a second ECO round for hold in shift
-mode), `test_mode`'s slew (now buffered) and routed utilization (core sized
-for the growth that run r07 measured). `runs/signoff.csv` holds the run's
-figures.
+Open, by cause:
+- Net names. The new tree stage named each net of its clock runs, H-trees
+  and leaves after its driver. Verilog gives nets and instances one name
+  space, so rtl, structure, crossings, equiv, gatesim, power and ir could
+  not read `final.v`, and the parasitics check found 108 clock nets without
+  parasitics, which also leaves the timing figures of r09 without their
+  wire. Fixed in the flow (commit 89a9739); on a copy of r09's database the
+  renamed netlist passed structure and equiv. A full run has not confirmed
+  the rest.
+- Signal slew. 94 `SE` pins of the cloned clock gates at up to 0.502 ns
+  against 0.32 ns at SS: the clones join their gate's `scan_en` net. One
+  design-rule repair on r09's database with sign-off's parasitics cleared
+  them; the flow now has a third ECO round for this (commit bd87f66), which
+  has not finished in a run.
+- Setup by 0.08 ps on one endpoint, on timing without the clock nets'
+  parasitics.
+- Clock trees (own script): core_clk misses the 350 ps insertion delay
+  (380.8 ps at SS) and the 80 ps skew (84.7 ps), and scan_clk, balanced by
+  its domains' means, misses both (434.6 ps, 138.6 ps). The lanes and the
+  ring are within both limits. Three structures have been tried at the tree
+  stage (the builder with gates cloned by region, H-trees under the
+  builder, H-trees with our own leaves) and the best of each domain went
+  into r09 (`runs/r09_tree_trials.rst`). On core_clk the limit is the
+  builder's seven levels over a 440 um strip and the clock mux's 50 ps at
+  SS. One clock gate clone's clock pin is at 112 ps, over the SDC's 65 ps,
+  where the balancing pass moved four clone inputs onto a leaf net from up
+  to 40 um away.
 
-Open, by class:
-- electrical: one scan input, `u_lane1.u_counters.counters[30]/SI`, at
-  0.321 ns against Liberty's 0.32 ns at SS, at the end of a 109 um scan hop
-  that a hold buffer of the ECO also loads. Commit ac52d67 adds a
-  design-rule repair with a 10% slew margin after each ECO round's hold
-  repair; on r08's database with sign-off's parasitics it brought the pin
-  to 33 ps, but it has not yet run in the flow;
-- clocks: one clock pin at 61.1 ps against sign-off's 60 ps at TT; the SDC
-  sets no clock-path transition, so the trees aim only at Liberty's limit;
-- clock trees (own script): insertion and skew over 350 and 80 ps at SS
-  (core_clk 512.9 ps and 94.1 ps, lane1_clk 428.1 and 115.4, scan_clk 634.4
-  and 115.4) and scan_clk at FF (414.8 and 87.9).
-
-Next, in order: run the flow with the ECO's slew repair, add a clock-path
-transition limit under 60 ps to both SDCs for the trees and the ECO, then
-shorten the trees: on run r07's worst setup path the launch clock passed
-four delay buffers of the tree builder and four wire buffers before its
-clock gate.
+Next, in order: a clean run of the present flow (net names, third ECO
+round), then the clock-pin slew on the balancing pass's moves, then
+core_clk's insertion.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
