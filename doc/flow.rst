@@ -36,7 +36,7 @@ Stages
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``
    * - ``make eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl`` (two rounds)
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds)
      - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``, ``flow/stream.py``
@@ -521,7 +521,7 @@ routing runs up to 64 iterations. ASAP7 has no antenna rules, so the flow
 runs no antenna check or repair. On a net of 15,000 pins OpenROAD's
 ``check_antennas`` had not finished after 30 minutes.
 
-``flow/eco.tcl`` repairs timing on the routed design, in two rounds. The
+``flow/eco.tcl`` repairs timing on the routed design, in three rounds. The
 parasitics come from ``flow/extract.tcl``, which extracts a routed database
 with the platform's rules in a session of its own, since extraction drops
 the router's patches from the database. The technology LEF gives the cut
@@ -542,14 +542,23 @@ the estimates, its hold repair needed 105 buffers where it had inserted
 
 - The functional round (``ECO_MODE=func``, from ``5_route.odb`` and
   ``5_route.spef``) builds any missing buffer tree on ``scan_en`` and
-  ``test_mode``, buffers clock wires over 60 um, repairs setup with a 10 ps
-  margin and hold with 10 ps, and writes ``6_1_eco.odb``.
+  ``test_mode``, buffers clock wires over 130 um, repairs setup with a 20 ps
+  margin and hold with 10 ps, repairs the design rules again with a 10%
+  slew margin, and writes ``6_1_eco.odb``.
 - ``6_1_eco.odb`` is extracted again (``6_1_eco.spef``), and the shift round
   (``ECO_MODE=shift``) repairs hold only, with the shift SDC, on the paths
   that functional mode does not time: crossings, whose clocks are all
   ``scan_clk`` in shift mode, and the scan ports. On run r07's ECO database
   it found 855 endpoints under its 10 ps margin, worst -19.02 ps, and met
-  the margin with 147 buffers before routing.
+  the margin with 147 buffers before routing. It writes ``6_2_eco.odb``.
+  In run r09 its design-rule repair stopped on RSZ-0074 (a net whose global
+  route reached one of its four pins), so this round repairs hold only.
+- ``6_2_eco.odb`` is extracted again (``6_2_eco.spef``), and the rules round
+  (``ECO_MODE=rules``) repairs the design rules only, with the 10% slew
+  margin, and writes ``6_eco.odb``. Run r09, which ended after the shift
+  round, left 94 ``SE`` pins of the cloned clock gates over Liberty's slew
+  at SS; one such repair on its database with sign-off's parasitics cleared
+  them. The round has not finished in a run yet.
 
 Each round legalizes with every old cell locked but those that the repair
 resized, and checks the placement. (In the first try of run r07 the
@@ -567,8 +576,10 @@ detailed routing run again on those nets.
 ``flow/final.tcl`` fills every gap in every row with ``FILLER`` and
 ``FILLERxp5`` of each flavour in use (LVT, RVT and SLVT: the placer fills next
 to each cell with the fill of its flavour), keeps the taps, connects the new cells to the supplies
-and writes ``final.def``, ``final.v`` (without fill and taps) and
-``final.odb``. No parasitics are extracted in the flow, since extraction
+renames any net that shares an instance's name (Verilog gives both one
+name space; run r09's tree stage named 108 clock nets after their drivers,
+and sign-off could not read its netlist), and writes ``final.def``,
+``final.v`` (without fill and taps) and ``final.odb``. No parasitics are extracted in the flow, since extraction
 drops the router's patches. ``flow/stream.py`` then streams ``final.gds``
 with KLayout, using the reader options of the platform's ``asap7.lyt``
 (layer map, pin datatype 251, label datatype 2). The ``.lyt`` names its LEF

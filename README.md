@@ -143,7 +143,7 @@ make check-floorplan
 make early        # signoff --early on the stitched database
 make cts          # clock trees, balancing, timing and hold repair, scan_clk
 make route        # global and detailed routing
-make eco          # extraction, two rounds of repair on the routed design, rerouting
+make eco          # extraction, three rounds of repair on the routed design, rerouting
 make final        # fill, DEF, netlist, database, GDS
 make picture      # the layout picture above
 make views        # hand-off views under build/cfec/views
