@@ -118,9 +118,14 @@ the next block's ``ring_in_*`` on the west edge.
 Clocks
 ------
 
-Each clock port drives the root of its own tree, a clock mux whose select is
-``test_mode``. The lane clock ports expect the recovered clocks straight
-from the line receivers. All five clocks are asynchronous to each other.
+Each clock port drives one buffer at the pin, which runs the clock to its
+domain's clock mux at the centre of the domain's flops; the mux's select is
+``test_mode``, and ``scan_clk`` reaches each mux by a run of its own. The
+lane clock ports expect the recovered clocks straight from the line
+receivers. All five clocks are asynchronous to each other. The trees were
+rebuilt after run r08 (the specification, section Clock distribution); the
+figures below are run r08's, since run r09's sign-off read no parasitics on
+its new clock runs and H-trees.
 
 Insertion delay is the late arrival from the clock port, with the SDC's 5%
 derate, at each register and macro clock pin, and skew is its spread. The
