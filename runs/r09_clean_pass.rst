@@ -140,7 +140,12 @@ sign-off figures. Fix (commit 89a9739): the tree stage names these nets
 with ``_net``, and the finishing stage renames any net that shares an
 instance's name. On a copy of this run's ``6_eco.odb``, the finishing stage
 of that commit renamed 108 nets, and Yosys then read ``final.v`` without
-error.
+error. On that renamed layout (``final.odb``, ``final.v`` and a new GDS in
+a copy of the build folder) ``signoff run --only
+rtl,structure,crossings,equiv,parasitics`` passed rtl (7 of 7), structure
+(6 of 6), crossings (9 of 9) and equiv (6 of 6); its parasitics check had
+not finished when we stopped it. The project's scan-shift script passed on
+that netlist too (16 chains, 15,093 flops).
 
 electrical failed on 94 pins at SS (92 at TT, 105 at FF), all ``SE`` pins of
 clock gates and two buffers of the ``scan_en`` tree::
@@ -163,6 +168,11 @@ nets' parasitics. Worst hold was +3.2 ps.
 
 Own scripts
 -----------
+
+Gray bus (SS and FF), cell mix (SLVT 1.5% of 146,025 instances), floorplan
+and four-state passed. Scan shift failed, since Verilator could not build
+``final.v`` either (``Instance has the same name as variable:
+'core_clock_run_0'``); it passed on the renamed netlist above.
 
 The clock-tree script, with sign-off's parasitics (which leave out the same
 108 clock nets), failed at every corner in both modes. Figures in ps:

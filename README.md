@@ -34,15 +34,15 @@ out and are marked as such; figures of run r08 stand where r09 has none.
 | throughput (bench workload) | at least 100 Gb/s | 100.35 Gb/s | r09 sign-off bench |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | all pass | r09 |
 | gate simulation | all pass | synthesized netlist passes; the final netlist could not be read (net names) | r09 |
-| netlist against RTL (`rtl`, `equiv`) | proved | r09 could not read its netlist; with the renamed netlist, equiv and structure pass | r09 copy |
+| netlist against RTL (`rtl`, `equiv`) | proved | r09 could not read its netlist; the renamed netlist of a copy passes rtl and equiv | r09 copy |
 | setup, SS, functional | slack at least 0 | -0.08 ps on one endpoint, without the clock nets' parasitics | r09 |
 | hold, all corners and modes | slack at least 0 | +3.2 ps worst, without the clock nets' parasitics | r09 |
 | clock insertion, SS | at most 350 ps | core_clk 380.8 ps, lane0 205.5, lane1 228.1, ring 109.0, scan_clk 434.6 (clock runs and H-trees without wire) | r09 |
 | clock skew, SS and FF | at most 80 ps | SS: core_clk 84.7 ps, lanes 46.9 and 49.5, scan_clk 138.6; FF: core_clk 71.3, scan_clk 108.5 | r09 |
 | clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's clocks check passed; one clock gate clone's clock pin at 111.7 ps (TT), 112.0 (SS) | r09 |
 | signal slew | Liberty's limit | 94 `SE` pins of clock gates up to 0.502 ns against 0.32 ns at SS | r09 |
-| Gray bus spread and path | 250 ps, 800 ps | pass at SS and FF: spread at most 194.6 ps, longest path 662.4 ps (SS) | r08 |
-| SLVT share | at most 32% | 1.6% of 150,512 instances | r08 |
+| Gray bus spread and path | 250 ps, 800 ps | pass at SS and FF: spread at most 190.1 ps, longest path 552.1 ps (SS) | r09 |
+| SLVT share | at most 32% | 1.5% of 146,025 instances | r09 |
 | utilization, aspect ratio, die area | 53%, 4:1, at most 61,050 um2 | core 484.00 x 120.69 um (4.01:1), die 61,045 um2 | r09 |
 | routing layers, DRC, LVS | M1 to M7, clean | routing, DRC and LVS checks pass | r09 |
 | static IR drop | 3% per rail | r09 could not read its netlist; r08: VDD 2.42%, VSS 2.41% | r08 |
@@ -63,8 +63,9 @@ Open, by cause:
   not read `final.v`, and the parasitics check found 108 clock nets without
   parasitics, which also leaves the timing figures of r09 without their
   wire. Fixed in the flow (commit 89a9739); on a copy of r09's database the
-  renamed netlist passed structure and equiv. A full run has not confirmed
-  the rest.
+  renamed netlist passed rtl, structure, crossings and equiv, and the scan
+  shift script. Gate simulation, power, IR and parasitics have not run on
+  it.
 - Signal slew. 94 `SE` pins of the cloned clock gates at up to 0.502 ns
   against 0.32 ns at SS: the clones join their gate's `scan_en` net. One
   design-rule repair on r09's database with sign-off's parasitics cleared
