@@ -63,9 +63,9 @@ Open, by cause:
   not read `final.v`, and the parasitics check found 108 clock nets without
   parasitics, which also leaves the timing figures of r09 without their
   wire. Fixed in the flow (commit 89a9739); on a copy of r09's database the
-  renamed netlist passed rtl, structure, crossings and equiv, and the scan
-  shift script. Gate simulation, power, IR and parasitics have not run on
-  it.
+  renamed layout passed rtl, structure, crossings, equiv and parasitics,
+  and the scan shift script. Gate simulation, power, IR and timing have not
+  run on it.
 - Signal slew. 94 `SE` pins of the cloned clock gates at up to 0.502 ns
   against 0.32 ns at SS: the clones join their gate's `scan_en` net. One
   design-rule repair on r09's database with sign-off's parasitics cleared
