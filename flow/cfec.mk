@@ -152,6 +152,13 @@ ROUTE_ITERATIONS = 64
 ECO_SETUP_MARGIN = 20
 # Slew margin (%) of the design-rule repair after the ECO's hold repair.
 ECO_SLEW_MARGIN = 10
+# Clock-path slew (ps) on the extraction: the functional round buffers clock
+# loads over ECO_CLOCK_SLEW, 10 ps under the SDCs' 65, and the last round
+# those still over the SDCs' limit, ECO_CLOCK_SLEW_RULES. Loads within
+# ECO_CLOCK_GROUP um share a buffer (flow/clock_slew.tcl).
+ECO_CLOCK_SLEW = 55
+ECO_CLOCK_SLEW_RULES = 65
+ECO_CLOCK_GROUP = 40
 
 # FINISHING
 

@@ -56,6 +56,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock loads whose slew on the extraction is over the limit get buffers
+# (clock_slew.tcl): with a margin in the functional round, ahead of the
+# timing repair that then sees the new arrivals, and at the SDCs' limit in
+# the last round, on the extraction of the hold buffers' routing.
+source flow/clock_slew.tcl
+if {$mode in {func rules}} {
+  repair_clock_slew [expr {$mode eq "func" ? $::env(ECO_CLOCK_SLEW) : $::env(ECO_CLOCK_SLEW_RULES)}] \
+    $::env(CLOCK_LEAF_BUFFER) $::env(ECO_CLOCK_GROUP)
+}
+
 if {$mode eq "func"} {
   # scan_en and test_mode, which repair_design leaves alone under case
   # analysis, get their buffer trees. The tie cells were given one load each
