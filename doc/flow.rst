@@ -36,7 +36,7 @@ Stages
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``
    * - ``make eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds)
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``
      - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``, ``flow/stream.py``
@@ -541,7 +541,9 @@ the estimates, its hold repair needed 105 buffers where it had inserted
 1,859.
 
 - The functional round (``ECO_MODE=func``, from ``5_route.odb`` and
-  ``5_route.spef``) builds any missing buffer tree on ``scan_en`` and
+  ``5_route.spef``) first buffers clock loads whose slew on the extraction
+  is over 55 ps (``flow/clock_slew.tcl``, below), then builds any missing
+  buffer tree on ``scan_en`` and
   ``test_mode``, buffers clock wires over 130 um, repairs setup with a 20 ps
   margin and hold with 10 ps, repairs the design rules again with a 10%
   slew margin, and writes ``6_1_eco.odb``.
@@ -554,11 +556,27 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   In run r09 its design-rule repair stopped on RSZ-0074 (a net whose global
   route reached one of its four pins), so this round repairs hold only.
 - ``6_2_eco.odb`` is extracted again (``6_2_eco.spef``), and the rules round
-  (``ECO_MODE=rules``) repairs the design rules only, with the 10% slew
-  margin, and writes ``6_eco.odb``. Run r09, which ended after the shift
+  (``ECO_MODE=rules``) buffers clock loads still over the SDCs' 65 ps,
+  repairs the design rules with the 10% slew margin, and writes
+  ``6_eco.odb``. Run r09, which ended after the shift
   round, left 94 ``SE`` pins of the cloned clock gates over Liberty's slew
   at SS; one such repair on its database with sign-off's parasitics cleared
   them. The round has not finished in a run yet.
+
+Clock-path slew. The tree stage judges its nets with the placement estimate
+of M5 wire, and on run r09's sign-off extraction 149 clock pins of
+core_clk's tree read more than the SDCs' 65 ps at SS, up to 112 ps at the
+far clock gates of the builder's 100 um nets of the fifth level, where the
+tree stage's estimate had read 52 ps. ``repair_clock_slew`` walks the clock
+network from the five clock ports through the runs, muxes, buffers and
+clock gates. On each net with a load over the limit, the loads over it are
+grouped within 40 um (``ECO_CLOCK_GROUP``), the farthest first, and each
+group gets a ``BUFx24`` SLVT at its centroid; its net is a clock net, so
+the router keeps it on M4 to M7. The functional round does this against
+55 ps (``ECO_CLOCK_SLEW``) ahead of the timing repair, which then sees the
+new arrivals; the rules round against the SDCs' 65 ps
+(``ECO_CLOCK_SLEW_RULES``). On r09's final database with the SS extraction
+the functional setting placed 59 buffers (a probe, not a run).
 
 Each round legalizes with every old cell locked but those that the repair
 resized, and checks the placement. (In the first try of run r07 the
