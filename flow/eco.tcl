@@ -2,7 +2,8 @@
 # in func, design rules, clock wires, setup and hold; in shift, hold only,
 # since the functional round cannot see the paths that only shift mode
 # times (crossings, whose clocks are one in shift, and the scan ports); in
-# rules, design rules only, on the extraction of the last round's routing.
+# rules, clock slew, design rules and then functional hold, on the
+# extraction of the last round's routing.
 set mode $::env(ECO_MODE)
 set stage_input $::env(ECO_INPUT)
 set stage_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) rules $::env(SDC_FUNC)] $mode]
@@ -98,6 +99,14 @@ if {$mode ne "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# In the last round, functional hold is repaired after the clock and design-
+# rule buffers, which can speed a short path. In run r10's functional round
+# the design-rule repair after the hold repair (35 buffers on 22 nets) took
+# hold from +10.00 ps to -1.67 ps in the round's own view.
+if {$mode eq "rules"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 report_worst_slack -max
