@@ -130,3 +130,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r09_clean_pass.rst``
+   * - r10
+     - be5bcce (clean checkout, 12 threads); ECO rules round at 4c91749
+     - GDS, the whole sign-off and the hand-off views
+     - -2.1 (sign-off, SS)
+     - -2.1
+     - -6.2 (shift, FF)
+     - 0
+     - 0
+     - 135,144
+     - 18,029
+     - ``r10_clean_pass.rst``

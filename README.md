@@ -9,9 +9,9 @@ RS(544,514) with erasures. Decoded codewords leave on a 120-bit valid/ready
 stream, and configuration and counters sit on an 8-bit register ring. The
 block is one flat level, `cfec`, in ASAP7 with 14 SRAM macros.
 
-![placement of run r09, units coloured](doc/images/cfec_units.png)
+![placement of run r10, units coloured](doc/images/cfec_units.png)
 
-The picture is run r09's finished layout, drawn by `make picture`
+The picture is run r10's finished layout, drawn by `make picture`
 (`flow/picture.tcl`) with routing, power and fill hidden: lane 0 (green) and
 lane 1 (cyan) along the north edge, the elastic buffer register files at the
 centre, the syndromes (purple), key equation (red), Chien search and Forney
@@ -22,72 +22,63 @@ ring (yellow) sits at the west end. Figures below name their run in
 
 ## Targets
 
-Run r09 is the last run through sign-off: `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 0596ec0 (RTL of
-c4c7cd1), with the ECO's shift round run again at commit 91b5c33 after it
-stopped (`runs/r09_clean_pass.rst`). Its clock nets of the new trees had no
-parasitics at sign-off (see Status), so its timing figures leave their wire
-out and are marked as such; figures of run r08 stand where r09 has none.
+Run r10 is the last run through sign-off: `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean checkout of commit be5bcce (RTL of
+c4c7cd1), whose ECO's last round ran with commit 4c91749
+(`runs/r10_clean_pass.rst`). Sign-off is the machine's `signoff` command.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput (bench workload) | at least 100 Gb/s | 100.35 Gb/s | r09 sign-off bench |
-| bench, coverage, mutants | all pass, 90%, 85% / 70% | all pass | r09 |
-| gate simulation | all pass | synthesized netlist passes; the final netlist could not be read (net names) | r09 |
-| netlist against RTL (`rtl`, `equiv`) | proved | r09 could not read its netlist; the renamed netlist of a copy passes rtl and equiv | r09 copy |
-| setup, SS, functional | slack at least 0 | -0.08 ps on one endpoint, without the clock nets' parasitics | r09 |
-| hold, all corners and modes | slack at least 0 | +3.2 ps worst, without the clock nets' parasitics | r09 |
-| clock insertion, SS | at most 350 ps | core_clk 380.8 ps, lane0 205.5, lane1 228.1, ring 109.0, scan_clk 434.6 (clock runs and H-trees without wire) | r09 |
-| clock skew, SS and FF | at most 80 ps | SS: core_clk 84.7 ps, lanes 46.9 and 49.5, scan_clk 138.6; FF: core_clk 71.3, scan_clk 108.5 | r09 |
-| clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's clocks check passed; one clock gate clone's clock pin at 111.7 ps (TT), 112.0 (SS) | r09 |
-| signal slew | Liberty's limit | 94 `SE` pins of clock gates up to 0.502 ns against 0.32 ns at SS | r09 |
-| Gray bus spread and path | 250 ps, 800 ps | pass at SS and FF: spread at most 190.1 ps, longest path 552.1 ps (SS) | r09 |
-| SLVT share | at most 32% | 1.5% of 146,025 instances | r09 |
-| utilization, aspect ratio, die area | 53%, 4:1, at most 61,050 um2 | core 484.00 x 120.69 um (4.01:1), die 61,045 um2 | r09 |
-| routing layers, DRC, LVS | M1 to M7, clean | routing, DRC and LVS checks pass | r09 |
-| static IR drop | 3% per rail | r09 could not read its netlist; r08: VDD 2.42%, VSS 2.41% | r08 |
-| power | | r09 could not read its netlist; r08: 126.8 mW at TT on the bench workload | r08 |
-| cells | planned 135,000 (corrected from about 50,000), at most 270,000 | 135,144 synthesized at NUM_LRP = 2 | r09 |
+| throughput (bench workload) | at least 100 Gb/s | 100.35 Gb/s | r10 sign-off bench |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | all pass; lines 99.8%, branches 99.1%, mutants 96.7% | r10 |
+| gate simulation | all pass | 24 of 24, synthesized and final netlists | r10 |
+| netlist against RTL (`rtl`, `equiv`, `structure`, `crossings`) | proved | pass | r10 |
+| setup, SS, functional | slack at least 0 | -2.1 ps on one endpoint (a clock gate's enable) | r10 |
+| hold, all corners and modes | slack at least 0 | -6.2 ps at FF in shift mode on two lane 1 inputs; functional +2.8 ps (FF) | r10 |
+| clock insertion, SS | at most 350 ps | see the clock-tree script's figures in `runs/r10_clean_pass.rst`; scan_clk mean 410.0 ps, core_clk mean 330.7 ps | r10 |
+| clock skew, SS and FF | at most 80 ps | see `runs/r10_clean_pass.rst` | r10 |
+| port registers against the clock's mean | at most 50 ps (sign-off) | one core_clk register at 68.2 ps (SS), 54.2 (TT) | r10 |
+| clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's register clock pins at most 44.6 ps (TT) | r10 |
+| signal slew | Liberty's limit | 47 `SE` pins of clock gates up to 0.437 ns against 0.32 ns at SS | r10 |
+| Gray bus spread and path | 250 ps, 800 ps | see `runs/r10_clean_pass.rst` | r10 |
+| SLVT share | at most 32% | see `runs/r10_clean_pass.rst` | r10 |
+| utilization, aspect ratio, die area | 53%, 4:1, at most 61,050 um2 | core 484.00 x 120.69 um (4.01:1), die 61,045 um2, 52.5% | r10 |
+| routing layers, DRC, LVS | M1 to M7, clean | routing, DRC and LVS checks pass | r10 |
+| static IR drop | 3% per rail | 2.42% (16.9 mV) | r10 |
+| power | | 128.2 mW at TT on the bench workload, 94.5 mW of it in the macros | r10 |
+| cells | planned 135,000 (corrected from about 50,000), at most 270,000 | 135,144 synthesized at NUM_LRP = 2, 148,870 placed | r10 |
 
 ## Status
 
-The block is **not signed off**. Run r09 ended with `SIGNOFF FAIL`: 18
-checks passed (lock, size, design, bench, coverage, mutants, placement,
-lvs, drc, grid, corners, exceptions, constrained, clocks, sdc, macros,
-routing, goals).
+The block is **not signed off**. Run r10 ended with `SIGNOFF FAIL`: 25
+checks passed, among them rtl, structure, crossings, equiv, gatesim,
+parasitics, power, ir, drc, lvs and goals (die 61,045 um2 against at most
+61,050); slack, clocks and electrical failed. Every miss is on the pending
+list (`signoff/pending`) with its cause.
 
 Open, by cause:
-- Net names. The new tree stage named each net of its clock runs, H-trees
-  and leaves after its driver. Verilog gives nets and instances one name
-  space, so rtl, structure, crossings, equiv, gatesim, power and ir could
-  not read `final.v`, and the parasitics check found 108 clock nets without
-  parasitics, which also leaves the timing figures of r09 without their
-  wire. Fixed in the flow (commit 89a9739); on a copy of r09's database the
-  renamed layout passed rtl, structure, crossings, equiv and parasitics,
-  and the scan shift script. Gate simulation, power, IR and timing have not
-  run on it.
-- Signal slew. 94 `SE` pins of the cloned clock gates at up to 0.502 ns
-  against 0.32 ns at SS: the clones join their gate's `scan_en` net. One
-  design-rule repair on r09's database with sign-off's parasitics cleared
-  them; the flow now has a third ECO round for this (commit bd87f66), which
-  has not finished in a run.
-- Setup by 0.08 ps on one endpoint, on timing without the clock nets'
-  parasitics.
-- Clock trees (own script): core_clk misses the 350 ps insertion delay
-  (380.8 ps at SS) and the 80 ps skew (84.7 ps), and scan_clk, balanced by
-  its domains' means, misses both (434.6 ps, 138.6 ps). The lanes and the
-  ring are within both limits. Three structures have been tried at the tree
-  stage (the builder with gates cloned by region, H-trees under the
-  builder, H-trees with our own leaves) and the best of each domain went
-  into r09 (`runs/r09_tree_trials.rst`). On core_clk the limit is the
-  builder's seven levels over a 440 um strip and the clock mux's 50 ps at
-  SS. One clock gate clone's clock pin is at 112 ps, over the SDC's 65 ps,
-  where the balancing pass moved four clone inputs onto a leaf net from up
-  to 40 um away.
+- Scan enable slew at the clock gates. 47 `SE` pins of cloned clock gates
+  at up to 0.437 ns against 0.32 ns at SS. Each clone joins its gate's
+  `scan_en` net, so one net feeds up to 53 clones over 60 um. The ECO's
+  design-rule repair judges its own buffers on estimates and leaves these
+  nets over on the extraction.
+- Setup by 2.1 ps on one clock gate's enable, and hold by 6.2 ps on two
+  lane 1 inputs in shift mode at FF. Both come from the ECO's last round:
+  it adds buffers after the last setup repair and repairs functional hold
+  only, and the clock-slew repair (new in r10) buffered one of the two
+  branches of lane 1's H-tree top net, which skews half of lane 1's tree.
+- One core_clk port register 68.2 ps from the clock's mean (sign-off's
+  port skew limit is 50 ps).
+- Clock trees (own script): core_clk and scan_clk miss the 350 ps
+  insertion delay and the 80 ps skew at SS; three structures have been
+  tried at the tree stage (`runs/r09_tree_trials.rst`). On core_clk the
+  limit is the builder's seven levels over a 440 um strip and the clock
+  mux's 50 ps at SS; scan_clk adds its run to each domain mux.
 
-Next, in order: a clean run of the present flow (net names, third ECO
-round), then the clock-pin slew on the balancing pass's moves, then
-core_clk's insertion.
+Next, in order: split over-limit data nets such as the clones' `scan_en`
+from the extraction as the ECO does for clock loads; keep the clock-slew
+repair from buffering one branch of a balanced H-tree net; and let the
+ECO's last round repair setup and both modes' hold after its buffers.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
