@@ -557,11 +557,15 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   route reached one of its four pins), so this round repairs hold only.
 - ``6_2_eco.odb`` is extracted again (``6_2_eco.spef``), and the rules round
   (``ECO_MODE=rules``) buffers clock loads still over the SDCs' 65 ps,
-  repairs the design rules with the 10% slew margin, and writes
-  ``6_eco.odb``. Run r09, which ended after the shift
-  round, left 94 ``SE`` pins of the cloned clock gates over Liberty's slew
-  at SS; one such repair on its database with sign-off's parasitics cleared
-  them. The round has not finished in a run yet.
+  repairs the design rules with the 10% slew margin, then repairs
+  functional hold with the 10 ps margin, and writes ``6_eco.odb``. Run r09,
+  which ended after the shift round, left 94 ``SE`` pins of the cloned
+  clock gates over Liberty's slew at SS; one such repair on its database
+  with sign-off's parasitics cleared them. In run r10 the functional
+  round's design-rule repair, which follows its hold repair, took hold from
+  +10.00 to -1.67 ps in the round's view, and no later round repaired
+  functional hold; hence the hold repair at the end of this round. Run r10
+  ran this round first.
 
 Clock-path slew. The tree stage judges its nets with the placement estimate
 of M5 wire, and on run r09's sign-off extraction 149 clock pins of
@@ -607,26 +611,30 @@ GDS, so each stays a cell that the top instantiates. The fakeram and
 fakeregfile macros have no GDS and stay empty cells, which sign-off takes as
 black boxes. Any other cell without layout stops the stream.
 
-After the hold repair each round repairs the design rules again, with a
+After the hold repair the functional round repairs the design rules again, with a
 10% slew margin (``ECO_SLEW_MARGIN``), since hold buffers load nets that
 the first repair passed and routing adds to their estimate. Run r08 ended
 with one scan input 1 ps over Liberty's slew limit, on a 109 um scan hop
 that a hold buffer of the ECO also loads; this repair, tried on that
-database with sign-off's parasitics, brought it to 33 ps. It came after
-run r08 and has not yet run in the flow.
+database with sign-off's parasitics, brought it to 33 ps. Runs r09 and
+r10 ran it (the shift round has left it out since r09's RSZ-0074).
 
-Figures of run r08 at 12 threads (``build/cfec/logs/5_route.log``,
-``6_1_eco.log``, ``6_2_eco_shift.log``, ``7_final.log``). Global route: no
-overflow; 43.2% of M2, 37.0% of M3 and 34.4% of M4 in use, 24.5% overall.
-Detailed route: 0 violations after 21:08 (peak 26.0 GB). The functional
-round started from -25.8 ps setup and -20.8 ps hold on the extracted
-routing, resized 23 cells and added 8 buffers for setup and 372 hold
-buffers, and rerouted 3,526 nets to 0 violations in 21:33; timed on its
-own extraction after routing it read -1.9 ps setup and +3.7 ps hold. The
-shift round found shift-mode hold at -38.8 ps (787 endpoints), added 635
-hold buffers and rerouted 1,712 nets to 0 violations in 21:50 (peak
-28.2 GB). Finishing placed 857,383 fill cells. The whole flow took 2 h
-20 min from synthesis to GDS. Run r07's figures are in its record.
+Figures of run r10 at 12 threads (``build/cfec/logs/5_route.log``,
+``6_1_eco.log``, ``6_2_eco_shift.log``, ``6_3_eco_rules.log``,
+``7_final.log``). Global route: no overflow; 43.1% of M2, 37.2% of M3 and
+33.9% of M4 in use, 24.4% overall. Detailed route: 0 violations after
+21:48 (peak 25.8 GB). The functional round started from -35.9 ps setup and
+-20.6 ps hold on the extracted routing, added 71 clock-slew buffers, 130
+buffers on 57 nets for design rules, 25 threshold swaps for setup, 544 hold
+buffers and 35 more buffers for slew, and rerouted 6,404 nets to 0
+violations in 22:49. The shift round found shift-mode hold at -37.4 ps
+(1,077 endpoints under the margin), added 125 hold buffers and rerouted
+3,278 nets. The rules round started from +5.0 ps setup and +2.1 ps hold on
+the shift round's extraction, added 6 clock-slew buffers, 20 buffers for
+design rules and 96 hold buffers, and rerouted 365 nets. Finishing placed
+866,400 fill cells. The whole flow took 2 h 57 min from synthesis to GDS
+(``runs/r10_clean_pass.rst``). The figures of earlier runs are in their
+records.
 
 
 Hand-off views

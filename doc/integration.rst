@@ -23,8 +23,8 @@ Hand-off views
 ``make views`` writes the views from the final routed database into
 ``build/cfec/views/``. Each step runs in a session of its own and logs to
 ``build/cfec/logs/8_views_*.log``, and the target fails with the first step
-that fails. The target as a whole has not run yet. Its steps were run one by
-one on run r08's database, and the figures below come from them.
+that fails. The whole target ran on run r10's database (``make views
+THREADS=3``, 22 minutes), and the figures below come from it.
 
 .. list-table::
    :header-rows: 1
@@ -58,12 +58,13 @@ one on run r08's database, and the figures below come from them.
      - ``build/cfec/reports/views_compare_{func,shift}_{ss,ff}.txt``
      - the models' port timing against the flat database's
 
-The abstract written from run r08's database has one obstruction per layer
-from M1 to M7, each over the whole outline, so the chip routes across the
-block on M8 and M9 only. The kit's threshold-voltage implant layers are
-obstructed the same way. The extraction is the flow's own, with the
-platform's via resistances, and on run r08's database it gave a file equal
-to sign-off's SS parasitics apart from the date in its header.
+The abstract written from run r10's database has 1,227 pins (1,225 signal
+pins and the two supply pins) and one obstruction per layer from M1 to M7,
+each over the whole outline, so the chip routes across the block on M8 and
+M9 only. The kit's threshold-voltage implant layers are obstructed the same
+way. The extraction is the flow's own, with the platform's via resistances
+(on run r08's database it gave a file equal to sign-off's SS parasitics
+apart from the date in its header).
 
 
 Outline and pins
@@ -210,9 +211,10 @@ against the mean arrival of the final layout:
   off,
 - a ``-min`` delay, for hold, takes the mean at FF, where hold is tightest.
 
-For example, the lane inputs' 900 ps budget becomes an input delay of
-1138.9 ps against ``lane0_clk`` (900 plus 238.9), and the output stream's
--30 ps hold budget becomes an output delay of -309.9 ps (-30 less 279.9).
+For example, in run r10's views the lane inputs' 900 ps budget becomes an
+input delay of 1115.6 ps against ``lane0_clk`` (900 plus 215.6), and the
+output stream's -30 ps hold budget becomes an output delay of -252.9 ps
+(-30 less 222.9).
 The file lists the means it used in a comment.
 
 Sign-off took the reference register's arrival with the SDC's 5% derates,
@@ -220,8 +222,8 @@ late for setup and early for hold, while the mean carries none. So even at
 its own corner each check differs from sign-off's by about 5% of the
 insertion delay plus the reference register's offset from the mean. Read at
 SS, hold is moreover pessimistic at the inputs and optimistic at the outputs
-by about the difference of the two means less that derate, 106 ps for
-``core_clk`` and 134 ps for ``scan_clk`` in run r08. The comparison below
+by about the difference of the two means less that derate, 108 ps for
+``core_clk`` and 129 ps for ``scan_clk`` in run r10. The comparison below
 gives both effects for every port group.
 
 
@@ -250,7 +252,8 @@ slack from each input group and to each output group. The flat timing is
 ``final.odb`` with the extracted parasitics and the project's SDC, in
 OpenROAD. The tables give the worst slack in ps of each view and the part
 of the difference that comes from the hand-off SDC's numbers. The rest of
-the difference is the model's. They come from run r08's database.
+the difference is the model's. They come from run r10's database
+(``make views`` on it, the whole target in one run).
 
 At SS:
 
@@ -265,152 +268,152 @@ At SS:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 999.1
-     - 1045.1
-     - +18.4
-     - 104.2
-     - 45.2
-     - -62.5
-   * - func, lane 1 inputs
-     - 968.4
      - 1024.8
-     - +24.0
-     - 98.6
-     - 35.1
-     - -81.3
-   * - func, ``out_ready``
-     - 53.8
-     - 117.4
-     - +31.6
-     - 98.3
-     - 17.2
-     - -105.8
-   * - func, output stream
-     - 195.2
-     - 165.3
-     - -31.6
-     - 68.0
-     - 197.7
-     - +105.8
-   * - func, ring inputs
-     - 2451.1
-     - 2492.1
-     - +10.8
-     - 80.2
+     - 1076.1
+     - +17.3
+     - 103.6
      - 54.0
-     - -36.9
+     - -51.1
+   * - func, lane 1 inputs
+     - 969.9
+     - 1021.4
+     - +22.7
+     - 109.1
+     - 60.6
+     - -67.0
+   * - func, ``out_ready``
+     - 114.4
+     - 175.2
+     - +24.7
+     - 68.7
+     - -4.4
+     - -83.2
+   * - func, output stream
+     - 219.2
+     - 201.2
+     - -24.7
+     - 67.3
+     - 168.0
+     - +83.2
+   * - func, ring inputs
+     - 2461.9
+     - 2499.2
+     - +10.6
+     - 76.9
+     - 62.3
+     - -28.8
    * - func, ring outputs
-     - 2176.7
-     - 2168.5
-     - -10.8
-     - 419.3
-     - 470.2
-     - +36.9
+     - 2119.4
+     - 2116.1
+     - -10.6
+     - 420.8
+     - 460.3
+     - +28.8
    * - func, ``scan_in[0:1]``
-     - 1499.2
-     - 1538.8
-     - +18.4
-     - 69.5
-     - 22.2
-     - -62.5
+     - 1505.9
+     - 1542.0
+     - +17.3
+     - 61.5
+     - 31.0
+     - -51.1
    * - func, ``scan_in[2:3]``
-     - 1389.4
-     - 1444.1
-     - +24.0
-     - 82.8
-     - 31.9
-     - -81.3
+     - 1402.1
+     - 1455.6
+     - +22.7
+     - 110.2
+     - 66.3
+     - -67.0
    * - func, ``scan_in[4:14]``
-     - 90.3
-     - 160.4
-     - +31.6
-     - 51.4
-     - -29.9
-     - -105.8
+     - 111.3
+     - 167.0
+     - +24.7
+     - 32.3
+     - -26.9
+     - -83.2
    * - func, ``scan_in[15]``
-     - 4213.7
-     - 4240.3
-     - +10.8
-     - 80.7
-     - 54.9
-     - -36.9
+     - 4222.9
+     - 4246.2
+     - +10.6
+     - 74.2
+     - 59.8
+     - -28.8
    * - func, ``scan_out[0:1]``
-     - 1118.0
-     - 1101.4
-     - -18.4
-     - 466.2
-     - 548.0
-     - +62.5
+     - 1178.5
+     - 1167.6
+     - -17.3
+     - 454.0
+     - 520.9
+     - +51.1
    * - func, ``scan_out[2:3]``
-     - 1371.5
-     - 1349.3
-     - -24.0
-     - 261.6
-     - 362.5
-     - +81.3
+     - 1400.9
+     - 1384.5
+     - -22.7
+     - 261.8
+     - 342.9
+     - +67.0
    * - func, ``scan_out[4:14]``
-     - 42.2
-     - 12.3
-     - -31.6
-     - 137.6
-     - 264.9
-     - +105.8
+     - 39.5
+     - 21.4
+     - -24.7
+     - 178.0
+     - 278.7
+     - +83.2
    * - func, ``scan_out[15]``
-     - 3894.7
-     - 3885.6
-     - -10.8
-     - 436.3
-     - 491.3
-     - +36.9
+     - 3901.9
+     - 3897.7
+     - -10.6
+     - 429.8
+     - 473.1
+     - +28.8
    * - func, resets
-     - 576.4
-     - 775.0
+     - 593.6
+     - 758.8
      - 0.0
      - false path
      - false path
      -
    * - shift, ``scan_in``
-     - 7256.3
-     - 7336.8
-     - +39.2
-     - 32.3
-     - -69.1
-     - -133.5
+     - 7279.9
+     - 7346.0
+     - +30.9
+     - 21.9
+     - -48.7
+     - -98.3
    * - shift, ``scan_out``
-     - 7082.5
-     - 7048.8
-     - -39.2
-     - 139.1
-     - 294.4
-     - +133.5
+     - 7158.5
+     - 7133.8
+     - -30.9
+     - 179.1
+     - 296.6
+     - +98.3
    * - shift, lane inputs
-     - 7349.9
-     - 7429.2
-     - +39.2
-     - 26.9
-     - -86.1
-     - -133.5
+     - 7384.7
+     - 7450.6
+     - +30.9
+     - 33.2
+     - -40.7
+     - -98.3
    * - shift, resets
-     - 7392.0
-     - 7466.1
-     - +39.2
-     - 52.1
-     - -49.6
-     - -133.5
+     - 7449.7
+     - 7507.2
+     - +30.9
+     - 43.2
+     - -26.6
+     - -98.3
    * - shift, ``out_ready``, ring inputs
-     - 7219.8
-     - 7293.8
-     - +39.2
-     - 46.5
-     - -54.9
-     - -133.5
+     - 7271.3
+     - 7343.1
+     - +30.9
+     - 41.1
+     - -28.7
+     - -98.3
    * - shift, output stream, ring outputs
-     - 7049.8
-     - 7017.0
-     - -39.2
-     - 99.4
-     - 257.1
-     - +133.5
+     - 6974.5
+     - 6950.8
+     - -30.9
+     - 98.4
+     - 215.9
+     - +98.3
 
 Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
 
@@ -422,104 +425,104 @@ Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 63.3
-     - 83.1
-     - +11.7
+     - 58.4
+     - 79.6
+     - +11.2
    * - func, lane 1 inputs
-     - 56.4
-     - 83.5
-     - +15.7
+     - 58.9
+     - 87.2
+     - +15.5
    * - func, ``out_ready``
-     - 34.0
-     - 69.6
-     - +19.3
+     - 20.4
+     - 49.2
+     - +17.5
    * - func, output stream
-     - 16.8
-     - 13.0
-     - -19.3
+     - 13.4
+     - 5.4
+     - -17.5
    * - func, ring inputs
-     - 34.4
-     - 47.5
-     - +6.6
+     - 32.5
+     - 46.7
+     - +6.5
    * - func, ring outputs
-     - 215.5
-     - 216.3
-     - -6.6
+     - 216.6
+     - 216.1
+     - -6.5
    * - func, ``scan_in[0:1]``
-     - 32.8
-     - 53.8
-     - +11.7
+     - 19.0
+     - 42.0
+     - +11.2
    * - func, ``scan_in[2:3]``
-     - 32.2
-     - 65.3
-     - +15.7
+     - 53.8
+     - 83.2
+     - +15.5
    * - func, ``scan_in[4:14]``
-     - 29.2
-     - 64.6
-     - +19.3
+     - 17.2
+     - 51.0
+     - +17.5
    * - func, ``scan_in[15]``
-     - 41.4
-     - 54.9
-     - +6.6
+     - 34.8
+     - 49.2
+     - +6.5
    * - func, ``scan_out[0:1]``
-     - 239.2
-     - 238.4
-     - -11.7
+     - 233.7
+     - 231.9
+     - -11.2
    * - func, ``scan_out[2:3]``
-     - 138.3
-     - 135.7
-     - -15.7
+     - 133.4
+     - 127.1
+     - -15.5
    * - func, ``scan_out[4:14]``
-     - 70.7
-     - 62.7
-     - -19.3
+     - 96.6
+     - 91.2
+     - -17.5
    * - func, ``scan_out[15]``
-     - 229.1
-     - 231.7
-     - -6.6
+     - 224.1
+     - 225.3
+     - -6.5
    * - shift, ``scan_in``
-     - 17.4
-     - 62.4
-     - +24.6
+     - 10.9
+     - 49.2
+     - +20.3
    * - shift, ``scan_out``
-     - 74.7
-     - 61.7
-     - -24.6
+     - 95.1
+     - 87.9
+     - -20.3
    * - shift, lane inputs
-     - 5.0
-     - 48.3
-     - +24.6
+     - -6.2
+     - 30.7
+     - +20.3
    * - shift, resets
-     - 17.8
-     - 61.4
-     - +24.6
+     - 8.9
+     - 47.8
+     - +20.3
    * - shift, ``out_ready``, ring inputs
-     - 21.0
-     - 65.0
-     - +24.6
+     - 15.2
+     - 49.6
+     - +20.3
    * - shift, output stream, ring outputs
-     - 50.8
-     - 41.9
-     - -24.6
+     - 41.8
+     - 32.1
+     - -20.3
 
 What the tables show:
 
-- Setup at SS. The models are 16 to 41 ps optimistic at the inputs, since
-  they carry no derate, and within 7 ps at the outputs, where the
-  clock-to-output arc is derated like any cell. The SDC's numbers leave out
-  the reference register's late derate, which makes setup 11 to 39 ps
-  easier at the inputs and as much harder at the outputs.
-- Hold at FF. The inputs come out 13 to 45 ps optimistic against sign-off.
-  About half of it is the SDC's mean without the early derate, the other
-  half the model's missing derate. The outputs come out within 13 ps. The
-  gap matters most on the lane inputs in shift mode, 5.0 ps flat against
-  48.3 ps with the model.
+- Setup at SS. The models are 23 to 72 ps optimistic at the inputs: 13 to
+  41 ps of it is the model's, which carries no derate, and the rest the
+  SDC's numbers, which leave out the reference register's late derate and
+  so make setup 11 to 31 ps easier at the inputs and as much harder at the
+  outputs. At the outputs the model is within 8 ps of the flat timing
+  once the SDC's part is taken out, since the clock-to-output arc is
+  derated like any cell.
+- Hold at FF. The inputs come out 14 to 39 ps optimistic against the flat
+  timing, about half from the SDC's mean without the early derate and half
+  from the model's missing derate. The outputs come out within 10 ps. The
+  gap matters most on the lane inputs in shift mode: -6.2 ps flat against
+  +30.7 ps with the model.
 - Hold at SS. The FF mean makes input hold pessimistic by about the
-  difference of the two means. ``scan_in[4:14]`` in functional mode and
-  every input group in shift mode read negative with the model, while the
-  flat timing passes.
-- Resets. The model is 199 ps optimistic at SS and 117 ps at FF, about the
-  clock latency that its arc counts and the flat bound ignores.
+  difference of the two means. ``out_ready`` and ``scan_in[4:14]`` in
+  functional mode and every input group in shift mode read negative with
+  the model, while the flat timing passes.
 
 The models thus suit setup and budgeting at the chip level. For hold at the
 ports we recommend the netlist with the parasitics. With the hand-off SDC at
