@@ -12,9 +12,11 @@ flat, about 135,000 cells and 14 SRAM macros in ASAP7, on an outline of
 M7 straps, and it draws nothing above M7.
 
 These notes state what the block needs from the chip and what the hand-off
-views contain. Every figure names the run that produced it. The figures
-here are from run r08, the last run through sign-off, which the record of
-run r08 describes.
+views contain. Every figure names the run that produced it. The views, the
+clock figures and the comparison of the models come from run r10, the last
+run through sign-off (its record is ``runs/r10_clean_pass.rst``); figures
+marked r08 come from run r08, whose floorplan, pins and scan chains r10
+repeats.
 
 
 Hand-off views
@@ -123,10 +125,9 @@ Each clock port drives one buffer at the pin, which runs the clock to its
 domain's clock mux at the centre of the domain's flops; the mux's select is
 ``test_mode``, and ``scan_clk`` reaches each mux by a run of its own. The
 lane clock ports expect the recovered clocks straight from the line
-receivers. All five clocks are asynchronous to each other. The trees were
-rebuilt after run r08 (the specification, section Clock distribution); the
-figures below are run r08's, since run r09's sign-off read no parasitics on
-its new clock runs and H-trees.
+receivers. All five clocks are asynchronous to each other. The trees are those
+of the specification, section Clock distribution, with the ECO's clock-slew
+buffers of run r10 added.
 
 Insertion delay is the late arrival from the clock port, with the SDC's 5%
 derate, at each register and macro clock pin, and skew is its spread. The
@@ -134,9 +135,9 @@ mean is the average over the clock's registers of the arrival midway
 between early and late, which the hand-off SDC takes for the port budgets,
 so a mean can lie below the smallest insertion.
 
-**Figures of run r08**, from the project's clock-tree check on the routed
-database with sign-off's parasitics. They stand until the final run
-replaces them.
+**Figures of run r10**, from the project's clock-tree check on the routed
+database with sign-off's parasitics; the means are those of r10's hand-off
+SDCs.
 
 .. list-table::
    :header-rows: 1
@@ -151,48 +152,50 @@ replaces them.
      - mean at FF (ps)
    * - ``lane0_clk``
      - 2258
-     - 241.7 to 317.8
-     - 76.1
-     - 238.9
-     - 153.1 to 220.0
-     - 66.9
-     - 158.1
+     - 197.6 to 283.2
+     - 85.6
+     - 215.6
+     - 133.9 to 197.9
+     - 63.9
+     - 147.2
    * - ``lane1_clk``
      - 2258
-     - 312.7 to 428.1
-     - 115.4
-     - 318.2
-     - 198.0 to 264.9
-     - 66.9
-     - 213.0
+     - 257.2 to 387.9
+     - 130.7
+     - 308.3
+     - 180.5 to 273.3
+     - 92.8
+     - 218.5
    * - ``core_clk``
      - 1000
-     - 418.8 to 512.9
-     - 94.1
-     - 417.2
-     - 274.9 to 348.8
-     - 73.9
-     - 279.9
+     - 307.1 to 432.7
+     - 125.6
+     - 330.7
+     - 199.8 to 293.0
+     - 93.2
+     - 222.9
    * - ``ring_clk``
      - 5000
-     - 145.7 to 147.8
-     - 2.1
-     - 135.9
-     - 93.8 to 96.1
-     - 2.3
-     - 88.2
+     - 132.5 to 136.5
+     - 3.9
+     - 123.2
+     - 89.1 to 93.2
+     - 4.1
+     - 83.9
    * - ``scan_clk``
      - 10000
-     - 519.0 to 634.4
-     - 115.4
-     - 512.2
-     - 327.0 to 414.8
-     - 87.9
-     - 339.4
+     - 385.7 to 517.4
+     - 131.7
+     - 410.0
+     - 260.0 to 355.8
+     - 95.8
+     - 280.7
 
-In run r08 the trees of ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss
-the specification's 350 ps insertion and 80 ps skew at SS, and ``scan_clk``
-misses both at FF as well.
+In run r10 every tree but ``ring_clk`` misses the specification's 80 ps
+skew at SS, ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss the 350 ps
+insertion at SS, and ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss the
+skew at FF as well. Lane 1's tree is skewed by the ECO's clock-slew buffers
+on one branch of its H-tree (the record of run r10).
 
 
 Port budgets and the hand-off SDC

@@ -212,3 +212,54 @@ build folder, beside sign-off, 22 minutes) wrote the GDS, the abstract LEF
 both modes' SDCs, the four timing models and the comparison of each
 model's port timing with the flat timing; the integration notes give the
 comparison.
+
+Own scripts
+-----------
+
+The clock-tree script, with sign-off's parasitics, failed at every corner
+in both modes. Figures in ps (``9_clock_tree_cfec_*.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS insertion, skew
+     - FF insertion, skew
+     - worst tree-pin slew (SS, TT, FF)
+   * - core_clk
+     - 307.1 to 432.7, 125.6
+     - 199.8 to 293.0, 93.2
+     - 72.2, 68.9, 68.8
+   * - lane0_clk
+     - 197.6 to 283.2, 85.6
+     - 133.9 to 197.9, 63.9
+     - 54.5, 52.3, 54.1
+   * - lane1_clk
+     - 257.2 to 387.9, 130.7
+     - 180.5 to 273.3, 92.8
+     - 65.0, 62.1, 61.4
+   * - ring_clk
+     - 132.5 to 136.5, 3.9
+     - 89.1 to 93.2, 4.1
+     - 49.0, 46.8, 46.3
+   * - scan_clk (shift)
+     - 385.7 to 517.4, 131.7
+     - 260.0 to 355.8, 95.8
+     - 72.2, 68.9, 68.8
+
+These are the first figures of the new trees with every clock net's wire;
+r09's lacked the wire of 108 clock nets and read 30 to 160 ps lower. The
+worst tree-pin slew is at the input of ``clock_slew27743``, a buffer that
+the rules round added (the SDC's limit is 65 ps): the clock-slew repair
+judges only the loads of the nets it splits, not the new buffer's input
+net once routed. Against r09's 112 ps, the clock-slew buffers brought the
+worst clock pin to 72.2 ps at SS; sign-off's own clock slew at the
+register clock pins was 44.6 ps at TT. Lane 1's skew of 130.7 ps comes
+from the buffers on one branch of its H-tree (above). core_clk's latest
+register, ``u_core.u_chien.g_bank[8].g_row[0].place_item[13]``, sits at
+the far end of the builder's tree.
+
+The Gray bus script passed at SS (4 buses, spread at most 193.4 ps,
+longest path 576.4 ps). The Gray bus at FF, cell mix, floorplan,
+four-state and scan-shift scripts were still running when this record was
+written; ``make signoff`` logs them to ``build/cfec/logs/9_*.log``.
