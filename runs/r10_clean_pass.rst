@@ -260,6 +260,8 @@ register, ``u_core.u_chien.g_bank[8].g_row[0].place_item[13]``, sits at
 the far end of the builder's tree.
 
 The Gray bus script passed at SS (4 buses, spread at most 193.4 ps,
-longest path 576.4 ps). The Gray bus at FF, cell mix, floorplan,
-four-state and scan-shift scripts were still running when this record was
-written; ``make signoff`` logs them to ``build/cfec/logs/9_*.log``.
+longest path 576.4 ps) and at FF (spread at most 103.4 ps, longest path
+354.2 ps). The cell mix passed (SLVT 1.5% of 148,870 instances). The
+floorplan, four-state and scan-shift scripts were still running when this
+record was written; ``make signoff`` logs them to
+``build/cfec/logs/9_*.log``.
