@@ -261,7 +261,9 @@ the far end of the builder's tree.
 
 The Gray bus script passed at SS (4 buses, spread at most 193.4 ps,
 longest path 576.4 ps) and at FF (spread at most 103.4 ps, longest path
-354.2 ps). The cell mix passed (SLVT 1.5% of 148,870 instances). The
-floorplan, four-state and scan-shift scripts were still running when this
-record was written; ``make signoff`` logs them to
-``build/cfec/logs/9_*.log``.
+354.2 ps). The cell mix passed (SLVT 1.5% of 148,870 instances), and so
+did the floorplan check, the four-state run (no control output unknown
+after reset, 2,128 ns simulated) and the scan-shift script on the final
+netlist (16 chains, 15,093 flops, each pattern at ``scan_out``), which r09
+could not build. ``make signoff`` took 4 h 48 min in all and exited with
+an error, as it does when sign-off or a script fails.
