@@ -35,13 +35,13 @@ c4c7cd1), whose ECO's last round ran with commit 4c91749
 | netlist against RTL (`rtl`, `equiv`, `structure`, `crossings`) | proved | pass | r10 |
 | setup, SS, functional | slack at least 0 | -2.1 ps on one endpoint (a clock gate's enable) | r10 |
 | hold, all corners and modes | slack at least 0 | -6.2 ps at FF in shift mode on two lane 1 inputs; functional +2.8 ps (FF) | r10 |
-| clock insertion, SS | at most 350 ps | see the clock-tree script's figures in `runs/r10_clean_pass.rst`; scan_clk mean 410.0 ps, core_clk mean 330.7 ps | r10 |
-| clock skew, SS and FF | at most 80 ps | see `runs/r10_clean_pass.rst` | r10 |
+| clock insertion, SS | at most 350 ps | core_clk 432.7 ps, lane0 283.2, lane1 387.9, ring 136.5, scan_clk 517.4 (own script, sign-off's parasitics) | r10 |
+| clock skew, SS and FF | at most 80 ps | SS: core_clk 125.6 ps, lane0 85.6, lane1 130.7, ring 3.9, scan_clk 131.7; FF: core_clk 93.2, lane0 63.9, lane1 92.8, scan_clk 95.8 | r10 |
 | port registers against the clock's mean | at most 50 ps (sign-off) | one core_clk register at 68.2 ps (SS), 54.2 (TT) | r10 |
-| clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's register clock pins at most 44.6 ps (TT) | r10 |
+| clock slew | 65 ps in the SDC at every corner; sign-off's 60 ps at TT | sign-off's register clock pins at most 44.6 ps (TT); own script: worst tree pin 72.2 ps (SS), 68.9 (TT), at an ECO clock-slew buffer's input | r10 |
 | signal slew | Liberty's limit | 47 `SE` pins of clock gates up to 0.437 ns against 0.32 ns at SS | r10 |
-| Gray bus spread and path | 250 ps, 800 ps | see `runs/r10_clean_pass.rst` | r10 |
-| SLVT share | at most 32% | see `runs/r10_clean_pass.rst` | r10 |
+| Gray bus spread and path | 250 ps, 800 ps | pass at SS and FF: spread at most 193.4 ps, longest path 576.4 ps (SS) | r10 |
+| SLVT share | at most 32% | 1.5% of 148,870 instances | r10 |
 | utilization, aspect ratio, die area | 53%, 4:1, at most 61,050 um2 | core 484.00 x 120.69 um (4.01:1), die 61,045 um2, 52.5% | r10 |
 | routing layers, DRC, LVS | M1 to M7, clean | routing, DRC and LVS checks pass | r10 |
 | static IR drop | 3% per rail | 2.42% (16.9 mV) | r10 |
@@ -69,8 +69,10 @@ Open, by cause:
   branches of lane 1's H-tree top net, which skews half of lane 1's tree.
 - One core_clk port register 68.2 ps from the clock's mean (sign-off's
   port skew limit is 50 ps).
-- Clock trees (own script): core_clk and scan_clk miss the 350 ps
-  insertion delay and the 80 ps skew at SS; three structures have been
+- Clock trees (own script): core_clk, lane1_clk and scan_clk miss the
+  350 ps insertion delay, and every clock but ring_clk misses the 80 ps
+  skew at SS; the tree-pin slew is 72.2 ps against the SDC's 65 ps at one
+  ECO clock-slew buffer. Three structures have been
   tried at the tree stage (`runs/r09_tree_trials.rst`). On core_clk the
   limit is the builder's seven levels over a 440 um strip and the clock
   mux's 50 ps at SS; scan_clk adds its run to each domain mux.
