@@ -24,7 +24,7 @@ export PLACE_DENSITY SETUP_MARGIN TNS_PERCENT
 export SCAN_CHAINS SCAN_BUFFER
 export CORNERS CLOCK_VT CLOCK_LEF SLOW_LIBS FAST_LIBS SDC_SHIFT CLOCK_LAYERS CLOCK_RC_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_GATE_SIZE CLOCK_GATE_DIAMETER CLOCK_GATE_CELL HTREE_LEVELS HTREE_BUFFER CLOCK_RUN_STEP CLOCK_LEAF_SIZE CLOCK_LEAF_DIAMETER CLOCK_LEAF_BUFFER CLOCK_WIRE_LENGTH CLOCK_BALANCE_DOMAINS CLOCK_BALANCE_TOLERANCE CLOCK_PAD_CELL CLOCK_PAD_DELAY MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN
-export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER ECO_TIMING_MARGIN FILL_CELLS
+export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_PORT_SKEW FILL_CELLS
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -37,7 +37,7 @@ CTS_SETTINGS       = CORNERS CLOCK_VT CLOCK_GATE_SIZE CLOCK_GATE_DIAMETER CLOCK_
                      MACRO_CLOCK_LEAD SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN ROUTE_ADJUSTMENT
 ROUTE_SETTINGS     = LAYER_ADJUSTMENTS ROUTE_ITERATIONS
 ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_GROUP ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER CLOCK_LEAF_BUFFER TNS_PERCENT CLOCK_WIRE_LENGTH
-ECO_TIMING_SETTINGS = ECO_TIMING_MARGIN
+ECO_TIMING_SETTINGS = ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_PORT_SKEW ECO_DATA_GROUP ECO_DATA_BUFFER
 FINAL_SETTINGS     = FILL_CELLS
 
 .PHONY: synth floorplan place scan cts route eco final picture views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl
@@ -86,7 +86,7 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.odb FORCE
 	$(call checksum, cat $(BUILD)/route.sum; sha256sum flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl; $(call settings,$(ECO_SETTINGS)))
 
 $(BUILD)/eco_timing.sum: $(BUILD)/6_eco.odb FORCE
-	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/extract.tcl flow/eco_timing.tcl; $(call settings,$(ECO_TIMING_SETTINGS)))
+	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/extract.tcl flow/eco_timing.tcl flow/clock_slew.tcl flow/port_clock.tcl; $(call settings,$(ECO_TIMING_SETTINGS)))
 
 $(BUILD)/final.sum: $(BUILD)/6_4_eco.odb FORCE
 	$(call checksum, cat $(BUILD)/eco_timing.sum; sha256sum flow/final.tcl flow/stream.py; $(call settings,$(FINAL_SETTINGS)))
@@ -167,8 +167,10 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
 	  $(OPENROAD) flow/eco.tcl > $(LOGS)/6_3_eco_rules.log 2>&1 || { tail -20 $(LOGS)/6_3_eco_rules.log; exit 1; }
 	mv $@.tmp $@
 
-# Threshold swaps for functional setup on the extraction of the rules round's
-# routing (flow/eco_timing.tcl): no cell moves and no wire changes.
+# The last repair on the extraction of the rules round's routing
+# (flow/eco_timing.tcl): data-slew split, port registers' clocks and
+# threshold swaps for functional setup; only new buffers are placed, and only
+# the nets that changed are routed again.
 $(BUILD)/6_4_eco.odb: $(BUILD)/eco_timing.sum | $(BUILD)/6_eco.odb $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/6_eco.odb STAGE_OUTPUT=$(BUILD)/6_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_3_extract.log 2>&1 || { tail -20 $(LOGS)/6_3_extract.log; exit 1; }
 	mv $(BUILD)/6_eco.spef.tmp $(BUILD)/6_eco.spef

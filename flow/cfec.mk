@@ -175,6 +175,17 @@ ECO_DATA_BUFFER = BUFx4f_ASAP7_75t_R
 # round's routing (flow/eco_timing.tcl). In run r11 that routing read
 # -6.2 ps at sign-off where the round's own view had read +21.04 ps.
 ECO_TIMING_MARGIN = 15
+# Data slew (ps) on that extraction: nets with a load over ECO_FINAL_SLEW are
+# split as in the rounds (ECO_DATA_GROUP, ECO_DATA_BUFFER). Liberty's limit
+# is 320 ps; on run r13's routing one net was over 300 ps and 115 over 240,
+# among them setup-critical clock-gate enables (flow/eco_timing.tcl).
+ECO_FINAL_SLEW = 300
+# Port registers (ps): one later than its clock's mean by more than
+# ECO_PORT_SKEW gets its clock one level up the tree (flow/port_clock.tcl).
+# Sign-off allows 50 ps (5% of core_clk's period) on its own arrivals, which
+# have no derate; the flow's late arrivals read about 8% larger (run r13:
+# 415.3 ps against sign-off's 384.6 on the same register).
+ECO_PORT_SKEW = 40
 
 # FINISHING
 

@@ -1,15 +1,31 @@
-# The last repair on the routed database: functional setup by threshold
-# swaps only, on the extraction of the rules round's routing. An ASAP7 cell
-# and its other threshold flavours share one outline and one set of pins
-# (their LEFs differ only in the threshold layers), so a swap moves nothing.
-# Every round before this one judges the nets that it builds on estimates:
-# in run r11 the functional round's +20.16 ps of setup read -14.06 ps once
-# routed and extracted, and the rules round's +21.04 ps read -6.2 ps at
-# sign-off, on two enables of Chien clock gates behind a buffer of the
-# data-slew split. The swap drops the detailed wires of every net on the
-# swapped cell (run r12 wrote them without wires, and sign-off's LVS found
-# the 16 nets of its 5 swaps open), so those nets are routed again here,
-# and their new wires are short nets between the same pins.
+# The last repair on the routed database, on the extraction of the rules
+# round's routing: data nets still over a slew limit are split, a port
+# register far behind its clock's mean gets its clock one level up the
+# tree, and functional setup is repaired by threshold swaps only.
+#
+# Data slew: in run r11 the rules round's detailed route changed the wires of
+# a scan-enable net to 76 clock-gate clones that it had not otherwise
+# touched, and its worst load went from 231 ps to 345 ps against Liberty's
+# 320 ps; nothing after that route looked at data slew. Nets with a load over
+# ECO_FINAL_SLEW are split here as in the ECO rounds (flow/clock_slew.tcl).
+# The limit stays close to Liberty's: on run r13's routing, 115 nets were
+# over 240 ps, among them the enables of Chien clock gates that bind setup,
+# and one net was over 300 ps.
+#
+# Port registers: flow/port_clock.tcl.
+#
+# Threshold swaps: an ASAP7 cell and its other threshold flavours share one
+# outline and one set of pins (their LEFs differ only in the threshold
+# layers), so a swap moves nothing. Every round before this one judges the
+# nets that it builds on estimates: in run r11 the functional round's
+# +20.16 ps of setup read -14.06 ps once routed and extracted, and the rules
+# round's +21.04 ps read -6.2 ps at sign-off, on two enables of Chien clock
+# gates behind a buffer of the data-slew split. The swap drops the detailed
+# wires of every net on the swapped cell (run r12 wrote them without wires,
+# and sign-off's LVS found the 16 nets of its 5 swaps open).
+#
+# The new buffers are legalized with every other cell locked, and every net
+# whose pins changed, or that lost its wires in a swap, is routed again.
 set stage_input $::env(ECO_INPUT)
 set stage_sdc $::env(SDC_FUNC)
 set ::clock_tree_built 1
@@ -29,23 +45,65 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
-# A swap marks its nets for the incremental global router, which has to be
-# set up first (without it, openroad stopped on signal 11 in
+# Every edit marks its nets for the incremental global router, which has to
+# be set up first (without it, openroad stopped on signal 11 in
 # GlobalRouter::addDirtyNet at the first swap).
 global_route -start_incremental
+
+source flow/clock_slew.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_data_slew $::env(ECO_FINAL_SLEW) $::env(ECO_DATA_BUFFER) $::env(ECO_DATA_GROUP)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source flow/port_clock.tcl
+advance_port_clocks $::env(ECO_PORT_SKEW)
+
+# Only the new buffers move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
 repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
   -skip_last_gasp
 
-# Nothing but a swap of flavour: the same instances, the same places, and
-# each changed master of the same outline as the one it replaced.
+# Each cell that was there before stays where it was, with the same outline;
+# a new cell is a buffer of the data-slew split; none is removed.
 set swaps 0
+set added 0
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    error "eco_timing: new instance $name"
+    if {![string match data_slew* $name] || [[$inst getMaster] getName] ne $::env(ECO_DATA_BUFFER)} {
+      error "eco_timing: new instance $name ([[$inst getMaster] getName])"
+    }
+    incr added
+    continue
   }
   lassign [dict get $before $name] master location orient
   if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
@@ -61,25 +119,49 @@ foreach inst [$block getInsts] {
     incr swaps
   }
 }
-if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before]} {
-  error "eco_timing: [expr {[dict size $before] - [llength [$block getInsts]]}] instances removed"
+if {[llength [$block getInsts]] - $added != [dict size $before]} {
+  error "eco_timing: [expr {[dict size $before] + $added - [llength [$block getInsts]]}] instances removed"
 }
-puts "eco_timing: $swaps threshold swaps"
+puts "eco_timing: $swaps threshold swaps, $added buffers"
 
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# The nets that lost their wires, each on a swapped cell, are routed again.
+# The nets whose pins changed lose their wires; those on a swapped cell have
+# lost them already.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
 set bare 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr bare
   }
 }
-puts "eco_timing: $bare nets without wires"
+puts "eco_timing: $changed nets with changed pins, $bare nets without wires"
 pin_access
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} && ![llength [$iterm getPrefAccessPoints]]} {
+      error "eco_timing: [$inst getName]/[[$iterm getMTerm] getName] has no access point"
+    }
+  }
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_4_eco_timing_congestion.rpt
 detailed_route \
   -output_drc $::env(REPORTS)/6_4_eco_timing_drc.rpt \
