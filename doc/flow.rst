@@ -36,7 +36,7 @@ Stages
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``
    * - ``make eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``, ``flow/port_clock.tcl``
      - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_2_eco.odb``, ``6_2_eco.spef``, ``6_eco.odb``, ``6_eco.spef``, ``6_4_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``, ``flow/stream.py``
@@ -576,27 +576,57 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   its clock's mean at SS. The round went from +5.03 ps of setup to -2.1 ps
   at sign-off. Since run r11 it edits no clock and repairs setup before
   hold.
-- ``6_eco.odb`` is extracted again (``6_eco.spef``), and the timing stage
+- ``6_eco.odb`` is extracted again (``6_eco.spef``), and the last stage
   (``flow/eco_timing.tcl``, a stage of its own with its own checksum)
-  repairs functional setup with threshold swaps only, against a 15 ps
-  margin (``ECO_TIMING_MARGIN``), and writes ``6_4_eco.odb``. An ASAP7
-  cell and its other flavours share one outline and one set of pins (their
-  LEFs differ only in the threshold layers), so a swap moves nothing, and
-  the timing it sees is that of the routing's own extraction. The stage
-  fails if an instance is added, removed or moved, or changes to another
-  outline. Every round before it judges the nets that it builds on
-  estimates: in run r11 the functional round's +20.16 ps of setup read
-  -14.06 ps once routed and extracted, and the rules round's +21.04 ps
-  read -6.15 ps on the flow's extraction of its routing and -6.153 ps at
-  sign-off. On that database 5 swaps took setup to +16.38 ps in the stage's
-  view, with hold unchanged at +4.42 ps (run r12). A swap marks its nets
-  for the incremental global router, so the stage sets that router up
-  first (without it openroad stopped on signal 11 at the first swap). The
-  swap also drops the detailed wires of every net on the swapped cell: run
-  r12 wrote its 16 such nets without wires, and sign-off found them open
-  and without parasitics. The stage therefore ends the incremental global
-  route, runs the detailed router on those nets as the ECO rounds do, and
-  fails if any net is left without wires.
+  makes three edits on that extraction, in this order, and writes
+  ``6_4_eco.odb``:
+
+  1. Data slew. Every data net with a load over 300 ps
+     (``ECO_FINAL_SLEW``) is split as in the rounds. In run r11 the rules
+     round's detailed route changed the wires of a scan-enable net that it
+     had not otherwise touched (76 clock-gate clones over 90 x 55 um), and
+     its worst load went from 231 ps on the previous extraction to 345 ps,
+     against Liberty's 320 ps; nothing after that route looked at data slew.
+     On run r13's routing one net was over 300 ps (that one) and 115 over
+     240 ps, among them enables of Chien clock gates that bind setup, so the
+     limit stays close to Liberty's.
+  2. Port registers (``flow/port_clock.tcl``). The registers that a data
+     input reaches, or that reach an output, through combinational cells
+     only, are compared with the mean late arrival of their clock at all its
+     registers. The clock input of one more than 40 ps behind
+     (``ECO_PORT_SKEW``), or of the clock gate that drives it, moves to the
+     input of the buffer that drives it, one level up the tree. Sign-off
+     allows 5% of the period (50 ps for core_clk) on its own arrivals, which
+     read about 8% smaller than the flow's derated ones (run r13: 384.6 ps
+     at sign-off, 415.3 ps in the flow, for the same register). In runs r10
+     and r13 that register, the end of a scan chain that drives
+     ``scan_out[14]``, was 68.2 and 54.6 ps behind the mean at SS: its gate
+     hung on a leaf buffer behind a clock-slew buffer of the functional
+     round. A probe of the move on r13's routing left worst setup and hold
+     as they were (+16.38 and +4.42 ps) in both modes, and the hold of the
+     gate's registers at +19.4 ps at the fast corner.
+  3. Threshold swaps for functional setup only, against a 15 ps margin
+     (``ECO_TIMING_MARGIN``). An ASAP7 cell and its other flavours share
+     one outline and one set of pins (their LEFs differ only in the
+     threshold layers), so a swap moves nothing. Every round before this
+     stage judges the nets that it builds on estimates: in run r11 the
+     functional round's +20.16 ps of setup read -14.06 ps once routed and
+     extracted, and the rules round's +21.04 ps read -6.15 ps on the flow's
+     extraction of its routing and -6.153 ps at sign-off. On that database
+     5 swaps took setup to +16.38 ps in the stage's view, with hold
+     unchanged at +4.42 ps (run r12).
+
+  The new buffers are legalized with every other cell locked. The stage
+  fails if a cell that was there moves or changes to another outline, if a
+  cell is removed, or if a new cell is anything but a buffer of the split.
+  Every edit marks its nets for the incremental global router, so the
+  stage sets that router up first (without it openroad stopped on signal 11
+  at the first swap). A swap drops the detailed wires of every net on the
+  swapped cell: run r12 wrote its 16 such nets without wires, and sign-off
+  found them open and without parasitics. The nets whose pins changed lose
+  their wires too; the stage then ends the incremental global route, runs
+  the detailed router as the ECO rounds do, and fails if any net is left
+  without wires or a new cell has a pin without an access point.
 
 Clock-path slew. The tree stage judges its nets with the placement estimate
 of M5 wire, and on run r09's sign-off extraction 149 clock pins of
