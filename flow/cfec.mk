@@ -180,6 +180,11 @@ ECO_TIMING_MARGIN = 15
 # is 320 ps; on run r13's routing one net was over 300 ps and 115 over 240,
 # among them setup-critical clock-gate enables (flow/eco_timing.tcl).
 ECO_FINAL_SLEW = 300
+# Each group of that split gets an ECO_FINAL_BUFFER. In run r14 a BUFx4f,
+# as in the rounds, took 66 scan-enable loads within 20 um and read
+# 339.5 ps at sign-off; on that extraction a BUFx6f read 240 ps, a BUFx12f
+# 147 ps and a BUFx16f 126 ps.
+ECO_FINAL_BUFFER = BUFx12f_ASAP7_75t_R
 # Port registers (ps): one later than its clock's mean by more than
 # ECO_PORT_SKEW gets its clock one level up the tree (flow/port_clock.tcl).
 # Sign-off allows 50 ps (5% of core_clk's period) on its own arrivals, which

@@ -7,7 +7,9 @@
 # a scan-enable net to 76 clock-gate clones that it had not otherwise
 # touched, and its worst load went from 231 ps to 345 ps against Liberty's
 # 320 ps; nothing after that route looked at data slew. Nets with a load over
-# ECO_FINAL_SLEW are split here as in the ECO rounds (flow/clock_slew.tcl).
+# ECO_FINAL_SLEW are split here as in the ECO rounds (flow/clock_slew.tcl),
+# each group behind an ECO_FINAL_BUFFER: in run r14 a BUFx4f, the rounds'
+# buffer, took 66 loads of that net within 20 um and read 339.5 ps.
 # The limit stays close to Liberty's: on run r13's routing, 115 nets were
 # over 240 ps, among them the enables of Chien clock gates that bind setup,
 # and one net was over 300 ps.
@@ -66,7 +68,7 @@ global_route -start_incremental
 
 source flow/clock_slew.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_data_slew $::env(ECO_FINAL_SLEW) $::env(ECO_DATA_BUFFER) $::env(ECO_DATA_GROUP)
+repair_data_slew $::env(ECO_FINAL_SLEW) $::env(ECO_FINAL_BUFFER) $::env(ECO_DATA_GROUP)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source flow/port_clock.tcl
@@ -99,7 +101,7 @@ set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    if {![string match data_slew* $name] || [[$inst getMaster] getName] ne $::env(ECO_DATA_BUFFER)} {
+    if {![string match data_slew* $name] || [[$inst getMaster] getName] ne $::env(ECO_FINAL_BUFFER)} {
       error "eco_timing: new instance $name ([[$inst getMaster] getName])"
     }
     incr added
