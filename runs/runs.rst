@@ -174,3 +174,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r13_swaps_rerouted.rst``
+   * - r14
+     - 015f060 (stages to the rules round reused from r13)
+     - whole sign-off (FAIL: electrical)
+     - +7.9 (sign-off, SS)
+     - 0
+     - +4.1 (FF, both modes)
+     - 0
+     - 0
+     - 135,144
+     - 18,029
+     - ``r14_last_stage_split.rst``
