@@ -89,8 +89,9 @@ again with the new load: the same layers as before (M4 37.6 um, M5 22.8
 um, against 38.3 and 23.4 in r13), 15.1 fF of wire and about the same
 total resistance in the SPEF, but its loads read 81 to 88 ps at SS where
 r13's extraction gave 65 to 68 ps with the same driver slew (43 ps). The
-likely cause is the new route's topology (longer paths from the driver to
-the far loads); this was not confirmed. Sign-off's clock-pin slew check
+new route has another topology: in the SPEF, the resistance along the
+wire from the driver to the farthest loads rose from 842 to 848 ohm in r13
+to 1,024 to 1,030 ohm in r14. Sign-off's clock-pin slew check
 (register pins at TT) passes at 46.6 ps.
 
 Views
