@@ -13,10 +13,10 @@ M7 straps, and it draws nothing above M7.
 
 These notes state what the block needs from the chip and what the hand-off
 views contain. Every figure names the run that produced it. The views, the
-clock figures and the comparison of the models come from run r10, the last
-run through sign-off (its record is ``runs/r10_clean_pass.rst``); figures
-marked r08 come from run r08, whose floorplan, pins and scan chains r10
-repeats.
+clock figures and the comparison of the models come from run r15, the last
+run through sign-off (``SIGNOFF PASS``; its record is
+``runs/r15_signoff_pass.rst``); figures marked r08 or r10 come from those
+runs, whose floorplan, pins and scan chains r15 repeats.
 
 
 Hand-off views
@@ -25,8 +25,8 @@ Hand-off views
 ``make views`` writes the views from the final routed database into
 ``build/cfec/views/``. Each step runs in a session of its own and logs to
 ``build/cfec/logs/8_views_*.log``, and the target fails with the first step
-that fails. The whole target ran on run r10's database (``make views
-THREADS=3``, 22 minutes), and the figures below come from it.
+that fails. The whole target ran on run r15's database (``make views
+THREADS=3``, beside the sign-off), and the figures below come from it.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ THREADS=3``, 22 minutes), and the figures below come from it.
      - ``build/cfec/reports/views_compare_{func,shift}_{ss,ff}.txt``
      - the models' port timing against the flat database's
 
-The abstract written from run r10's database has 1,227 pins (1,225 signal
+The abstract written from run r15's database has 1,227 pins (1,225 signal
 pins and the two supply pins) and one obstruction per layer from M1 to M7,
 each over the whole outline, so the chip routes across the block on M8 and
 M9 only. The kit's threshold-voltage implant layers are obstructed the same
@@ -127,7 +127,8 @@ domain's clock mux at the centre of the domain's flops; the mux's select is
 lane clock ports expect the recovered clocks straight from the line
 receivers. All five clocks are asynchronous to each other. The trees are those
 of the specification, section Clock distribution, with the ECO's clock-slew
-buffers of run r10 added.
+buffers of the ECO added, and one clock gate of the Chien search moved one
+buffer up the tree by the last ECO stage (the record of run r15).
 
 Insertion delay is the late arrival from the clock port, with the SDC's 5%
 derate, at each register and macro clock pin, and skew is its spread. The
@@ -135,8 +136,8 @@ mean is the average over the clock's registers of the arrival midway
 between early and late, which the hand-off SDC takes for the port budgets,
 so a mean can lie below the smallest insertion.
 
-**Figures of run r10**, from the project's clock-tree check on the routed
-database with sign-off's parasitics; the means are those of r10's hand-off
+**Figures of run r15**, from the project's clock-tree check on the routed
+database with sign-off's parasitics; the means are those of r15's hand-off
 SDCs.
 
 .. list-table::
@@ -152,50 +153,50 @@ SDCs.
      - mean at FF (ps)
    * - ``lane0_clk``
      - 2258
-     - 197.6 to 283.2
-     - 85.6
-     - 215.6
-     - 133.9 to 197.9
-     - 63.9
-     - 147.2
+     - 198.0 to 283.0
+     - 84.9
+     - 216.2
+     - 133.9 to 197.6
+     - 63.7
+     - 147.7
    * - ``lane1_clk``
      - 2258
-     - 257.2 to 387.9
-     - 130.7
-     - 308.3
-     - 180.5 to 273.3
-     - 92.8
-     - 218.5
+     - 299.5 to 381.1
+     - 81.6
+     - 313.4
+     - 207.3 to 264.8
+     - 57.4
+     - 219.5
    * - ``core_clk``
      - 1000
-     - 307.1 to 432.7
-     - 125.6
-     - 330.7
-     - 199.8 to 293.0
-     - 93.2
-     - 222.9
+     - 305.9 to 421.2
+     - 115.3
+     - 329.7
+     - 199.1 to 291.3
+     - 92.2
+     - 222.5
    * - ``ring_clk``
      - 5000
-     - 132.5 to 136.5
+     - 128.2 to 132.1
      - 3.9
-     - 123.2
-     - 89.1 to 93.2
+     - 119.1
+     - 85.1 to 89.2
      - 4.1
-     - 83.9
+     - 80.2
    * - ``scan_clk``
      - 10000
-     - 385.7 to 517.4
-     - 131.7
-     - 410.0
-     - 260.0 to 355.8
-     - 95.8
-     - 280.7
+     - 371.0 to 487.3
+     - 116.3
+     - 391.0
+     - 248.9 to 341.1
+     - 92.2
+     - 269.3
 
-In run r10 every tree but ``ring_clk`` misses the specification's 80 ps
-skew at SS, ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss the 350 ps
-insertion at SS, and ``core_clk``, ``lane1_clk`` and ``scan_clk`` miss the
-skew at FF as well. Lane 1's tree is skewed by the ECO's clock-slew buffers
-on one branch of its H-tree (the record of run r10).
+In run r15 every tree but ``ring_clk`` misses the specification's 80 ps
+skew at SS (``lane0_clk`` and ``lane1_clk`` by under 5 ps), ``core_clk``,
+``lane1_clk`` and ``scan_clk`` miss the 350 ps insertion at SS, and
+``core_clk`` and ``scan_clk`` miss the skew at FF as well. These are open
+items of the block (see the README).
 
 
 Port budgets and the hand-off SDC
@@ -214,10 +215,10 @@ against the mean arrival of the final layout:
   off,
 - a ``-min`` delay, for hold, takes the mean at FF, where hold is tightest.
 
-For example, in run r10's views the lane inputs' 900 ps budget becomes an
-input delay of 1115.6 ps against ``lane0_clk`` (900 plus 215.6), and the
-output stream's -30 ps hold budget becomes an output delay of -252.9 ps
-(-30 less 222.9).
+For example, in run r15's views the lane inputs' 900 ps budget becomes an
+input delay of 1116.2 ps against ``lane0_clk`` (900 plus 216.2), and the
+output stream's -30 ps hold budget becomes an output delay of -252.5 ps
+(-30 less 222.5).
 The file lists the means it used in a comment.
 
 Sign-off took the reference register's arrival with the SDC's 5% derates,
@@ -225,8 +226,8 @@ late for setup and early for hold, while the mean carries none. So even at
 its own corner each check differs from sign-off's by about 5% of the
 insertion delay plus the reference register's offset from the mean. Read at
 SS, hold is moreover pessimistic at the inputs and optimistic at the outputs
-by about the difference of the two means less that derate, 108 ps for
-``core_clk`` and 129 ps for ``scan_clk`` in run r10. The comparison below
+by about the difference of the two means less that derate, 107 ps for
+``core_clk`` and 122 ps for ``scan_clk`` in run r15. The comparison below
 gives both effects for every port group.
 
 
@@ -255,7 +256,7 @@ slack from each input group and to each output group. The flat timing is
 ``final.odb`` with the extracted parasitics and the project's SDC, in
 OpenROAD. The tables give the worst slack in ps of each view and the part
 of the difference that comes from the hand-off SDC's numbers. The rest of
-the difference is the model's. They come from run r10's database
+the difference is the model's. They come from run r15's database
 (``make views`` on it, the whole target in one run).
 
 At SS:
@@ -271,152 +272,152 @@ At SS:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 1024.8
-     - 1076.1
-     - +17.3
-     - 103.6
-     - 54.0
-     - -51.1
+     - 1025.9
+     - 1076.2
+     - +17.5
+     - 101.6
+     - 52.9
+     - -51.0
    * - func, lane 1 inputs
-     - 969.9
-     - 1021.4
-     - +22.7
-     - 109.1
-     - 60.6
-     - -67.0
+     - 1014.7
+     - 1063.0
+     - +24.0
+     - 92.3
+     - 44.9
+     - -70.2
    * - func, ``out_ready``
-     - 114.4
-     - 175.2
-     - +24.7
-     - 68.7
-     - -4.4
-     - -83.2
+     - 48.1
+     - 114.7
+     - +26.5
+     - 67.8
+     - -2.5
+     - -80.7
    * - func, output stream
-     - 219.2
-     - 201.2
-     - -24.7
-     - 67.3
-     - 168.0
-     - +83.2
+     - 218.6
+     - 198.7
+     - -26.5
+     - 68.7
+     - 166.9
+     - +80.7
    * - func, ring inputs
-     - 2461.9
-     - 2499.2
-     - +10.6
-     - 76.9
-     - 62.3
-     - -28.8
+     - 2439.0
+     - 2475.7
+     - +10.3
+     - 94.5
+     - 78.7
+     - -28.7
    * - func, ring outputs
-     - 2119.4
-     - 2116.1
-     - -10.6
-     - 420.8
-     - 460.3
-     - +28.8
+     - 2113.9
+     - 2110.9
+     - -10.3
+     - 421.4
+     - 460.6
+     - +28.7
    * - func, ``scan_in[0:1]``
-     - 1505.9
-     - 1542.0
-     - +17.3
-     - 61.5
-     - 31.0
-     - -51.1
+     - 1511.6
+     - 1547.7
+     - +17.5
+     - 85.3
+     - 56.2
+     - -51.0
    * - func, ``scan_in[2:3]``
-     - 1402.1
-     - 1455.6
-     - +22.7
-     - 110.2
-     - 66.3
-     - -67.0
+     - 1389.3
+     - 1443.3
+     - +24.0
+     - 73.1
+     - 28.1
+     - -70.2
    * - func, ``scan_in[4:14]``
-     - 111.3
-     - 167.0
-     - +24.7
-     - 32.3
-     - -26.9
-     - -83.2
+     - 109.6
+     - 167.1
+     - +26.5
+     - 35.2
+     - -21.4
+     - -80.7
    * - func, ``scan_in[15]``
-     - 4222.9
-     - 4246.2
-     - +10.6
-     - 74.2
-     - 59.8
-     - -28.8
+     - 4198.4
+     - 4222.5
+     - +10.3
+     - 99.7
+     - 86.7
+     - -28.7
    * - func, ``scan_out[0:1]``
-     - 1178.5
-     - 1167.6
-     - -17.3
-     - 454.0
-     - 520.9
-     - +51.1
+     - 1179.7
+     - 1168.6
+     - -17.5
+     - 455.0
+     - 522.3
+     - +51.0
    * - func, ``scan_out[2:3]``
-     - 1400.9
-     - 1384.5
-     - -22.7
-     - 261.8
-     - 342.9
-     - +67.0
+     - 1370.4
+     - 1353.0
+     - -24.0
+     - 248.1
+     - 332.5
+     - +70.2
    * - func, ``scan_out[4:14]``
-     - 39.5
-     - 21.4
-     - -24.7
-     - 178.0
-     - 278.7
-     - +83.2
+     - 43.8
+     - 23.9
+     - -26.5
+     - 162.7
+     - 261.1
+     - +80.7
    * - func, ``scan_out[15]``
-     - 3901.9
-     - 3897.7
-     - -10.6
-     - 429.8
-     - 473.1
-     - +28.8
+     - 3904.8
+     - 3900.8
+     - -10.3
+     - 427.7
+     - 470.9
+     - +28.7
    * - func, resets
-     - 593.6
-     - 758.8
+     - 614.0
+     - 730.4
      - 0.0
      - false path
      - false path
      -
    * - shift, ``scan_in``
-     - 7279.9
-     - 7346.0
-     - +30.9
-     - 21.9
-     - -48.7
-     - -98.3
+     - 7285.1
+     - 7347.6
+     - +28.1
+     - 28.9
+     - -37.7
+     - -93.7
    * - shift, ``scan_out``
-     - 7158.5
-     - 7133.8
-     - -30.9
-     - 179.1
-     - 296.6
-     - +98.3
+     - 7152.2
+     - 7130.3
+     - -28.1
+     - 161.5
+     - 274.3
+     - +93.7
    * - shift, lane inputs
-     - 7384.7
-     - 7450.6
-     - +30.9
-     - 33.2
-     - -40.7
-     - -98.3
+     - 7403.4
+     - 7472.5
+     - +28.1
+     - 37.9
+     - -30.4
+     - -93.7
    * - shift, resets
-     - 7449.7
-     - 7507.2
-     - +30.9
-     - 43.2
-     - -26.6
-     - -98.3
+     - 7454.3
+     - 7512.5
+     - +28.1
+     - 53.7
+     - -10.2
+     - -93.7
    * - shift, ``out_ready``, ring inputs
-     - 7271.3
-     - 7343.1
-     - +30.9
-     - 41.1
-     - -28.7
-     - -98.3
+     - 7223.7
+     - 7295.2
+     - +28.1
+     - 43.3
+     - -23.1
+     - -93.7
    * - shift, output stream, ring outputs
-     - 6974.5
-     - 6950.8
-     - -30.9
-     - 98.4
-     - 215.9
-     - +98.3
+     - 6948.2
+     - 6927.4
+     - -28.1
+     - 97.4
+     - 210.1
+     - +93.7
 
 Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
 
@@ -428,100 +429,100 @@ Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 58.4
-     - 79.6
-     - +11.2
+     - 62.0
+     - 81.1
+     - +11.1
    * - func, lane 1 inputs
-     - 58.9
-     - 87.2
-     - +15.5
+     - 56.8
+     - 86.0
+     - +15.9
    * - func, ``out_ready``
-     - 20.4
-     - 49.2
-     - +17.5
+     - 21.0
+     - 50.2
+     - +16.8
    * - func, output stream
-     - 13.4
-     - 5.4
-     - -17.5
+     - 14.6
+     - 7.4
+     - -16.8
    * - func, ring inputs
-     - 32.5
-     - 46.7
-     - +6.5
+     - 45.5
+     - 59.9
+     - +6.2
    * - func, ring outputs
+     - 217.0
      - 216.6
-     - 216.1
-     - -6.5
-   * - func, ``scan_in[0:1]``
-     - 19.0
-     - 42.0
-     - +11.2
-   * - func, ``scan_in[2:3]``
-     - 53.8
-     - 83.2
-     - +15.5
-   * - func, ``scan_in[4:14]``
-     - 17.2
-     - 51.0
-     - +17.5
-   * - func, ``scan_in[15]``
-     - 34.8
-     - 49.2
-     - +6.5
-   * - func, ``scan_out[0:1]``
-     - 233.7
-     - 231.9
-     - -11.2
-   * - func, ``scan_out[2:3]``
-     - 133.4
-     - 127.1
-     - -15.5
-   * - func, ``scan_out[4:14]``
-     - 96.6
-     - 91.2
-     - -17.5
-   * - func, ``scan_out[15]``
-     - 224.1
-     - 225.3
-     - -6.5
-   * - shift, ``scan_in``
-     - 10.9
-     - 49.2
-     - +20.3
-   * - shift, ``scan_out``
-     - 95.1
-     - 87.9
-     - -20.3
-   * - shift, lane inputs
      - -6.2
-     - 30.7
-     - +20.3
+   * - func, ``scan_in[0:1]``
+     - 29.6
+     - 53.1
+     - +11.1
+   * - func, ``scan_in[2:3]``
+     - 28.1
+     - 59.2
+     - +15.9
+   * - func, ``scan_in[4:14]``
+     - 17.8
+     - 51.0
+     - +16.8
+   * - func, ``scan_in[15]``
+     - 46.9
+     - 61.6
+     - +6.2
+   * - func, ``scan_out[0:1]``
+     - 235.1
+     - 233.5
+     - -11.1
+   * - func, ``scan_out[2:3]``
+     - 124.9
+     - 118.2
+     - -15.9
+   * - func, ``scan_out[4:14]``
+     - 89.6
+     - 85.8
+     - -16.8
+   * - func, ``scan_out[15]``
+     - 223.0
+     - 224.3
+     - -6.2
+   * - shift, ``scan_in``
+     - 12.0
+     - 50.2
+     - +19.7
+   * - shift, ``scan_out``
+     - 89.7
+     - 84.1
+     - -19.7
+   * - shift, lane inputs
+     - 6.9
+     - 42.5
+     - +19.7
    * - shift, resets
-     - 8.9
-     - 47.8
-     - +20.3
+     - 9.9
+     - 46.5
+     - +19.7
    * - shift, ``out_ready``, ring inputs
      - 15.2
-     - 49.6
-     - +20.3
+     - 49.4
+     - +19.7
    * - shift, output stream, ring outputs
-     - 41.8
-     - 32.1
-     - -20.3
+     - 44.7
+     - 35.7
+     - -19.7
 
 What the tables show:
 
-- Setup at SS. The models are 23 to 72 ps optimistic at the inputs: 13 to
-  41 ps of it is the model's, which carries no derate, and the rest the
+- Setup at SS. The models are 24 to 67 ps optimistic at the inputs: 14 to
+  40 ps of it is the model's, which carries no derate, and the rest the
   SDC's numbers, which leave out the reference register's late derate and
-  so make setup 11 to 31 ps easier at the inputs and as much harder at the
+  so make setup 10 to 27 ps easier at the inputs and as much harder at the
   outputs. At the outputs the model is within 8 ps of the flat timing
   once the SDC's part is taken out, since the clock-to-output arc is
   derated like any cell.
 - Hold at FF. The inputs come out 14 to 39 ps optimistic against the flat
   timing, about half from the SDC's mean without the early derate and half
   from the model's missing derate. The outputs come out within 10 ps. The
-  gap matters most on the lane inputs in shift mode: -6.2 ps flat against
-  +30.7 ps with the model.
+  gap matters most on the lane inputs in shift mode: +6.9 ps flat against
+  +42.5 ps with the model.
 - Hold at SS. The FF mean makes input hold pessimistic by about the
   difference of the two means. ``out_ready`` and ``scan_in[4:14]`` in
   functional mode and every input group in shift mode read negative with
@@ -529,7 +530,7 @@ What the tables show:
 
 The models thus suit setup and budgeting at the chip level. For hold at the
 ports we recommend the netlist with the parasitics. With the hand-off SDC at
-FF it is then off from sign-off by the SDC's part alone, at most 25 ps
+FF it is then off from sign-off by the SDC's part alone, at most 20 ps
 optimistic at the inputs.
 
 

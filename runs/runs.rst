@@ -185,3 +185,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r14_last_stage_split.rst``
+   * - r15
+     - 4231ed7 (stages to the rules round reused from r14)
+     - whole sign-off: SIGNOFF PASS
+     - +12.8 (sign-off, SS)
+     - 0
+     - +4.9 (FF, both modes)
+     - 0
+     - 0
+     - 135,144
+     - 18,029
+     - ``r15_signoff_pass.rst``
