@@ -719,5 +719,8 @@ Requirements on the chip
 Status
 ------
 
-The block is not signed off yet. The README's sections Targets and Status
-give the figures of run r08 and the open items.
+Run r15 passed sign-off (``SIGNOFF PASS``), but it reused databases of
+earlier runs and was not a run from a clean checkout, and the clock trees
+still miss the specification's insertion and skew limits, so the block is
+not released. The README's sections Targets and Status give the figures of
+run r15 and the open items.

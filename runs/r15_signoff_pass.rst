@@ -149,3 +149,14 @@ Views
 four timing models from r15's database and compared each model with flat
 timing (``reports/views_compare_*.txt``; the tables in the integration
 notes).
+
+Release bars
+------------
+
+``signoff run signoff/cfec.toml --release --out build/signoff/r15-release
+-j 11`` on the same database, in the same clone, after the own scripts
+(4,590 s): ``SIGNOFF PASS cfec: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``; ``record`` passed 16 of 16 items
+against ``runs/signoff.csv`` as the run above wrote it. This database is
+still not a release: it was not built from a clean checkout, and the
+project's ``clock_tree`` script fails.

@@ -82,8 +82,9 @@ Open:
   scan_clk adds its run to each domain mux.
 - No run from a clean checkout has been made since r10; r15 reused r10's
   and r11's databases (see Targets). The release run must start empty
-  (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`, about 5 hours), and
-  `signoff run --release` has not been run.
+  (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`, about 5 hours).
+  `signoff run --release` on r15's database passed (29 checks, `record`
+  included), which does not stand for that run.
 - The last stage's move of a clock gate reroutes that gate's new clock net
   whole; in r14 the reroute raised its loads' slew from 68 to 88 ps at SS
   (74 ps in r15).
