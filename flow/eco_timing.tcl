@@ -89,6 +89,19 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
+# The edits above leave the parasitics estimator with nets marked invalid.
+# In run r16, with no split buffer to insert, repair_timing then stopped at
+# once with EST-0104 (inconsistent parasitics state); in run r15 the split's
+# insert_buffer had cleared that state first. Estimating again and reading the
+# extraction back gives repair_timing the state it had at the stage's start:
+# the extraction on every net that it holds, placement estimates on the new
+# buffers' nets. The nets of the moved clock pin keep their extraction from
+# before the move, without and with that pin.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
 repair_timing -setup -setup_margin $::env(ECO_TIMING_MARGIN) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
   -skip_last_gasp
