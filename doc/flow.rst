@@ -616,7 +616,13 @@ the estimates, its hold repair needed 105 buffers where it had inserted
      5 swaps took setup to +16.38 ps in the stage's view, with hold
      unchanged at +4.42 ps (run r12).
 
-  The new buffers are legalized with every other cell locked. The stage
+  The new buffers are legalized with every other cell locked. Before the
+  swaps the stage estimates the parasitics again and reads the extraction
+  back: its edits leave the estimator with nets marked invalid, and in run
+  r16, where no net needed a split, ``repair_timing`` stopped at once with
+  EST-0104 (inconsistent parasitics state); in run r15 the split's
+  ``insert_buffer`` had cleared that state first. The nets of the moved
+  clock pin keep the extraction from before the move. The stage
   fails if a cell that was there moves or changes to another outline, if a
   cell is removed, or if a new cell is anything but a buffer of the split.
   Every edit marks its nets for the incremental global router, so the
