@@ -90,8 +90,9 @@ run of the top-level testbench. A row whose run failed stays open.
      - skew and insertion script on the routed database: run r08 failed
        (core_clk 512.9 ps, scan_clk 634.4 ps at SS), and run r10 failed
        (core_clk 432.7 ps, lane1_clk 387.9 ps, scan_clk 517.4 ps at SS),
-       and run r15 failed (core_clk 421.2 ps, lane1_clk 381.1 ps, scan_clk
-       487.3 ps at SS), so the row stays open
+       run r15 failed (core_clk 421.2 ps, lane1_clk 381.1 ps, scan_clk
+       487.3 ps at SS), and the release run r16 failed (core_clk 421.6 ps,
+       lane1_clk 380.2 ps, scan_clk 487.8 ps at SS), so the row stays open
    * - 8
      - Cell count: the unit table summed to 56,300, not about 50,000, with
        the key equation and the syndrome arrays underestimated.

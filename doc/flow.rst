@@ -478,7 +478,7 @@ arrivals in ps after balancing, against run r08's:
      -
      - 398.7 (lane0), 401.3 (lane1), 402.7 (core), 409.3 (ring)
 
-The trees of run r09's finished layout, drawn by ``make picture``
+The trees of run r16's finished layout, drawn by ``make picture``
 (``flow/picture.tcl``): tree nets in yellow, buffers, muxes and clock gates
 in red, the flops and macros of the clock in green. The scan_clk picture
 shows its own runs to the four muxes in cyan.

@@ -13,10 +13,10 @@ M7 straps, and it draws nothing above M7.
 
 These notes state what the block needs from the chip and what the hand-off
 views contain. Every figure names the run that produced it. The views, the
-clock figures and the comparison of the models come from run r15, the last
-run through sign-off (``SIGNOFF PASS``; its record is
-``runs/r15_signoff_pass.rst``); figures marked r08 or r10 come from those
-runs, whose floorplan, pins and scan chains r15 repeats.
+clock figures and the comparison of the models come from run r16, the
+release run from a clean checkout (``SIGNOFF PASS``; its record is
+``runs/r16_release_run.rst``); figures marked r08 or r10 come from those
+runs, whose floorplan, pins and scan chains r16 repeats.
 
 
 Hand-off views
@@ -25,7 +25,7 @@ Hand-off views
 ``make views`` writes the views from the final routed database into
 ``build/cfec/views/``. Each step runs in a session of its own and logs to
 ``build/cfec/logs/8_views_*.log``, and the target fails with the first step
-that fails. The whole target ran on run r15's database (``make views
+that fails. The whole target ran on run r16's database (``make views
 THREADS=3``, beside the sign-off), and the figures below come from it.
 
 .. list-table::
@@ -60,7 +60,7 @@ THREADS=3``, beside the sign-off), and the figures below come from it.
      - ``build/cfec/reports/views_compare_{func,shift}_{ss,ff}.txt``
      - the models' port timing against the flat database's
 
-The abstract written from run r15's database has 1,227 pins (1,225 signal
+The abstract written from run r16's database has 1,227 pins (1,225 signal
 pins and the two supply pins) and one obstruction per layer from M1 to M7,
 each over the whole outline, so the chip routes across the block on M8 and
 M9 only. The kit's threshold-voltage implant layers are obstructed the same
@@ -128,7 +128,7 @@ lane clock ports expect the recovered clocks straight from the line
 receivers. All five clocks are asynchronous to each other. The trees are those
 of the specification, section Clock distribution, with the ECO's clock-slew
 buffers of the ECO added, and one clock gate of the Chien search moved one
-buffer up the tree by the last ECO stage (the record of run r15).
+buffer up the tree by the last ECO stage (the records of runs r15 and r16).
 
 Insertion delay is the late arrival from the clock port, with the SDC's 5%
 derate, at each register and macro clock pin, and skew is its spread. The
@@ -136,8 +136,8 @@ mean is the average over the clock's registers of the arrival midway
 between early and late, which the hand-off SDC takes for the port budgets,
 so a mean can lie below the smallest insertion.
 
-**Figures of run r15**, from the project's clock-tree check on the routed
-database with sign-off's parasitics; the means are those of r15's hand-off
+**Figures of run r16**, from the project's clock-tree check on the routed
+database with sign-off's parasitics; the means are those of r16's hand-off
 SDCs.
 
 .. list-table::
@@ -153,47 +153,47 @@ SDCs.
      - mean at FF (ps)
    * - ``lane0_clk``
      - 2258
-     - 198.0 to 283.0
-     - 84.9
-     - 216.2
-     - 133.9 to 197.6
-     - 63.7
-     - 147.7
+     - 197.1 to 284.2
+     - 87.1
+     - 215.9
+     - 133.3 to 198.7
+     - 65.4
+     - 147.5
    * - ``lane1_clk``
      - 2258
-     - 299.5 to 381.1
-     - 81.6
-     - 313.4
-     - 207.3 to 264.8
-     - 57.4
-     - 219.5
+     - 299.5 to 380.2
+     - 80.7
+     - 313.0
+     - 207.4 to 264.0
+     - 56.6
+     - 219.2
    * - ``core_clk``
      - 1000
-     - 305.9 to 421.2
-     - 115.3
-     - 329.7
-     - 199.1 to 291.3
-     - 92.2
-     - 222.5
+     - 306.5 to 421.6
+     - 115.1
+     - 330.0
+     - 199.4 to 291.1
+     - 91.7
+     - 222.6
    * - ``ring_clk``
      - 5000
-     - 128.2 to 132.1
-     - 3.9
-     - 119.1
-     - 85.1 to 89.2
-     - 4.1
-     - 80.2
+     - 132.4 to 136.4
+     - 4.0
+     - 123.2
+     - 89.0 to 93.2
+     - 4.2
+     - 83.9
    * - ``scan_clk``
      - 10000
-     - 371.0 to 487.3
-     - 116.3
-     - 391.0
-     - 248.9 to 341.1
-     - 92.2
-     - 269.3
+     - 369.8 to 487.8
+     - 118.0
+     - 391.2
+     - 249.3 to 341.0
+     - 91.7
+     - 269.4
 
-In run r15 every tree but ``ring_clk`` misses the specification's 80 ps
-skew at SS (``lane0_clk`` and ``lane1_clk`` by under 5 ps), ``core_clk``,
+In run r16 every tree but ``ring_clk`` misses the specification's 80 ps
+skew at SS (``lane0_clk`` by 7.1 ps, ``lane1_clk`` by 0.7 ps), ``core_clk``,
 ``lane1_clk`` and ``scan_clk`` miss the 350 ps insertion at SS, and
 ``core_clk`` and ``scan_clk`` miss the skew at FF as well. These are open
 items of the block (see the README).
@@ -215,10 +215,10 @@ against the mean arrival of the final layout:
   off,
 - a ``-min`` delay, for hold, takes the mean at FF, where hold is tightest.
 
-For example, in run r15's views the lane inputs' 900 ps budget becomes an
-input delay of 1116.2 ps against ``lane0_clk`` (900 plus 216.2), and the
-output stream's -30 ps hold budget becomes an output delay of -252.5 ps
-(-30 less 222.5).
+For example, in run r16's views the lane inputs' 900 ps budget becomes an
+input delay of 1115.9 ps against ``lane0_clk`` (900 plus 215.9), and the
+output stream's -30 ps hold budget becomes an output delay of -252.6 ps
+(-30 less 222.6).
 The file lists the means it used in a comment.
 
 Sign-off took the reference register's arrival with the SDC's 5% derates,
@@ -227,7 +227,7 @@ its own corner each check differs from sign-off's by about 5% of the
 insertion delay plus the reference register's offset from the mean. Read at
 SS, hold is moreover pessimistic at the inputs and optimistic at the outputs
 by about the difference of the two means less that derate, 107 ps for
-``core_clk`` and 122 ps for ``scan_clk`` in run r15. The comparison below
+``core_clk`` and 122 ps for ``scan_clk`` in run r16. The comparison below
 gives both effects for every port group.
 
 
@@ -256,7 +256,7 @@ slack from each input group and to each output group. The flat timing is
 ``final.odb`` with the extracted parasitics and the project's SDC, in
 OpenROAD. The tables give the worst slack in ps of each view and the part
 of the difference that comes from the hand-off SDC's numbers. The rest of
-the difference is the model's. They come from run r15's database
+the difference is the model's. They come from run r16's database
 (``make views`` on it, the whole target in one run).
 
 At SS:
@@ -272,152 +272,152 @@ At SS:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 1025.9
-     - 1076.2
+     - 1025.5
+     - 1077.3
      - +17.5
-     - 101.6
-     - 52.9
+     - 103.6
+     - 54.1
      - -51.0
    * - func, lane 1 inputs
      - 1014.7
-     - 1063.0
-     - +24.0
-     - 92.3
-     - 44.9
-     - -70.2
+     - 1062.5
+     - +23.5
+     - 92.4
+     - 45.1
+     - -70.1
    * - func, ``out_ready``
-     - 48.1
-     - 114.7
-     - +26.5
-     - 67.8
-     - -2.5
-     - -80.7
+     - 46.9
+     - 113.1
+     - +26.0
+     - 66.4
+     - -3.3
+     - -81.3
    * - func, output stream
-     - 218.6
-     - 198.7
-     - -26.5
-     - 68.7
-     - 166.9
-     - +80.7
+     - 218.7
+     - 199.4
+     - -26.0
+     - 67.9
+     - 166.7
+     - +81.3
    * - func, ring inputs
-     - 2439.0
-     - 2475.7
-     - +10.3
-     - 94.5
-     - 78.7
+     - 2435.2
+     - 2472.4
+     - +10.5
+     - 93.7
+     - 77.5
      - -28.7
    * - func, ring outputs
      - 2113.9
-     - 2110.9
-     - -10.3
-     - 421.4
-     - 460.6
+     - 2110.7
+     - -10.5
+     - 422.5
+     - 461.8
      - +28.7
    * - func, ``scan_in[0:1]``
-     - 1511.6
-     - 1547.7
+     - 1511.5
+     - 1547.6
      - +17.5
-     - 85.3
-     - 56.2
+     - 85.1
+     - 56.0
      - -51.0
    * - func, ``scan_in[2:3]``
-     - 1389.3
-     - 1443.3
-     - +24.0
-     - 73.1
-     - 28.1
-     - -70.2
+     - 1390.5
+     - 1444.0
+     - +23.5
+     - 72.7
+     - 27.8
+     - -70.1
    * - func, ``scan_in[4:14]``
-     - 109.6
-     - 167.1
-     - +26.5
+     - 111.8
+     - 168.7
+     - +26.0
      - 35.2
-     - -21.4
-     - -80.7
+     - -22.1
+     - -81.3
    * - func, ``scan_in[15]``
-     - 4198.4
-     - 4222.5
-     - +10.3
-     - 99.7
-     - 86.7
+     - 4198.2
+     - 4222.6
+     - +10.5
+     - 99.1
+     - 86.1
      - -28.7
    * - func, ``scan_out[0:1]``
-     - 1179.7
-     - 1168.6
+     - 1178.2
+     - 1167.1
      - -17.5
-     - 455.0
-     - 522.3
+     - 453.5
+     - 520.4
      - +51.0
    * - func, ``scan_out[2:3]``
-     - 1370.4
-     - 1353.0
-     - -24.0
-     - 248.1
-     - 332.5
-     - +70.2
+     - 1371.1
+     - 1354.1
+     - -23.5
+     - 246.2
+     - 330.4
+     - +70.1
    * - func, ``scan_out[4:14]``
-     - 43.8
-     - 23.9
-     - -26.5
-     - 162.7
-     - 261.1
-     - +80.7
+     - 43.9
+     - 24.4
+     - -26.0
+     - 163.3
+     - 262.2
+     - +81.3
    * - func, ``scan_out[15]``
-     - 3904.8
-     - 3900.8
-     - -10.3
-     - 427.7
-     - 470.9
+     - 3903.9
+     - 3899.7
+     - -10.5
+     - 428.7
+     - 472.1
      - +28.7
    * - func, resets
-     - 614.0
-     - 730.4
+     - 612.7
+     - 733.2
      - 0.0
      - false path
      - false path
      -
    * - shift, ``scan_in``
      - 7285.1
-     - 7347.6
-     - +28.1
-     - 28.9
-     - -37.7
-     - -93.7
+     - 7349.4
+     - +30.1
+     - 26.2
+     - -38.5
+     - -91.7
    * - shift, ``scan_out``
-     - 7152.2
-     - 7130.3
-     - -28.1
-     - 161.5
-     - 274.3
-     - +93.7
+     - 7153.4
+     - 7129.6
+     - -30.1
+     - 164.7
+     - 275.5
+     - +91.7
    * - shift, lane inputs
-     - 7403.4
-     - 7472.5
-     - +28.1
-     - 37.9
-     - -30.4
-     - -93.7
+     - 7400.2
+     - 7472.8
+     - +30.1
+     - 36.7
+     - -28.6
+     - -91.7
    * - shift, resets
-     - 7454.3
-     - 7512.5
-     - +28.1
-     - 53.7
-     - -10.2
-     - -93.7
+     - 7452.5
+     - 7512.6
+     - +30.1
+     - 52.7
+     - -9.2
+     - -91.7
    * - shift, ``out_ready``, ring inputs
-     - 7223.7
-     - 7295.2
-     - +28.1
-     - 43.3
-     - -23.1
-     - -93.7
+     - 7220.2
+     - 7293.7
+     - +30.1
+     - 41.1
+     - -23.8
+     - -91.7
    * - shift, output stream, ring outputs
-     - 6948.2
-     - 6927.4
-     - -28.1
-     - 97.4
-     - 210.1
-     - +93.7
+     - 6950.3
+     - 6927.5
+     - -30.1
+     - 99.3
+     - 210.0
+     - +91.7
 
 Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
 
@@ -429,100 +429,100 @@ Hold at FF, where the hand-off SDC's ``-min`` delays are meant to be read:
      - hold, model
      - of which SDC
    * - func, lane 0 inputs
-     - 62.0
-     - 81.1
-     - +11.1
+     - 61.8
+     - 82.3
+     - +11.2
    * - func, lane 1 inputs
-     - 56.8
-     - 86.0
+     - 54.1
+     - 83.5
      - +15.9
    * - func, ``out_ready``
-     - 21.0
-     - 50.2
-     - +16.8
+     - 19.7
+     - 49.0
+     - +17.1
    * - func, output stream
-     - 14.6
-     - 7.4
-     - -16.8
+     - 14.3
+     - 6.8
+     - -17.1
    * - func, ring inputs
-     - 45.5
-     - 59.9
-     - +6.2
+     - 40.1
+     - 55.0
+     - +6.5
    * - func, ring outputs
+     - 217.5
      - 217.0
-     - 216.6
-     - -6.2
+     - -6.5
    * - func, ``scan_in[0:1]``
-     - 29.6
-     - 53.1
-     - +11.1
+     - 29.3
+     - 52.9
+     - +11.2
    * - func, ``scan_in[2:3]``
-     - 28.1
-     - 59.2
+     - 27.9
+     - 58.9
      - +15.9
    * - func, ``scan_in[4:14]``
-     - 17.8
-     - 51.0
-     - +16.8
+     - 17.1
+     - 50.6
+     - +17.1
    * - func, ``scan_in[15]``
-     - 46.9
-     - 61.6
-     - +6.2
+     - 46.2
+     - 61.3
+     - +6.5
    * - func, ``scan_out[0:1]``
-     - 235.1
-     - 233.5
-     - -11.1
+     - 233.7
+     - 231.9
+     - -11.2
    * - func, ``scan_out[2:3]``
-     - 124.9
-     - 118.2
+     - 123.6
+     - 116.9
      - -15.9
    * - func, ``scan_out[4:14]``
-     - 89.6
-     - 85.8
-     - -16.8
+     - 90.1
+     - 85.9
+     - -17.1
    * - func, ``scan_out[15]``
-     - 223.0
-     - 224.3
-     - -6.2
+     - 223.9
+     - 225.0
+     - -6.5
    * - shift, ``scan_in``
-     - 12.0
-     - 50.2
+     - 11.4
+     - 49.7
      - +19.7
    * - shift, ``scan_out``
-     - 89.7
-     - 84.1
+     - 90.0
+     - 84.4
      - -19.7
    * - shift, lane inputs
-     - 6.9
-     - 42.5
+     - 4.7
+     - 40.5
      - +19.7
    * - shift, resets
      - 9.9
      - 46.5
      - +19.7
    * - shift, ``out_ready``, ring inputs
-     - 15.2
-     - 49.4
+     - 12.4
+     - 48.2
      - +19.7
    * - shift, output stream, ring outputs
-     - 44.7
-     - 35.7
+     - 44.2
+     - 35.3
      - -19.7
 
 What the tables show:
 
-- Setup at SS. The models are 24 to 67 ps optimistic at the inputs: 14 to
+- Setup at SS. The models are 24 to 66 ps optimistic at the inputs: 14 to
   40 ps of it is the model's, which carries no derate, and the rest the
   SDC's numbers, which leave out the reference register's late derate and
-  so make setup 10 to 27 ps easier at the inputs and as much harder at the
+  so make setup 10 to 26 ps easier at the inputs and as much harder at the
   outputs. At the outputs the model is within 8 ps of the flat timing
   once the SDC's part is taken out, since the clock-to-output arc is
   derated like any cell.
-- Hold at FF. The inputs come out 14 to 39 ps optimistic against the flat
+- Hold at FF. The inputs come out 15 to 38 ps optimistic against the flat
   timing, about half from the SDC's mean without the early derate and half
   from the model's missing derate. The outputs come out within 10 ps. The
-  gap matters most on the lane inputs in shift mode: +6.9 ps flat against
-  +42.5 ps with the model.
+  gap matters most on the lane inputs in shift mode: +4.7 ps flat against
+  +40.5 ps with the model.
 - Hold at SS. The FF mean makes input hold pessimistic by about the
   difference of the two means. ``out_ready`` and ``scan_in[4:14]`` in
   functional mode and every input group in shift mode read negative with
@@ -669,7 +669,8 @@ The block drew 126.8 mW at TT on the bench workload in run r08, of which
 94.5 mW in the macros, 12.7 mW in the clock network, 7.9 mW in the registers
 and 11.8 mW in logic. The macros' share rests on the power that their
 Liberty and the specification state, so the total and the IR figure are
-estimates.
+estimates. Run r16, the release run, gave 128.2 mW in all and the same
+drop, 2.42% on VDD and 2.41% on VSS (16.9 mV).
 
 
 Macros
@@ -719,8 +720,8 @@ Requirements on the chip
 Status
 ------
 
-Run r15 passed sign-off (``SIGNOFF PASS``), but it reused databases of
-earlier runs and was not a run from a clean checkout, and the clock trees
-still miss the specification's insertion and skew limits, so the block is
-not released. The README's sections Targets and Status give the figures of
-run r15 and the open items.
+Run r16, from a clean checkout, passed sign-off with the release bars
+(``SIGNOFF PASS``), but the clock trees still miss the specification's
+insertion and skew limits at SS and FF, so the block is not released. The
+README's sections Targets and Status give the figures of run r16 and the
+open items.

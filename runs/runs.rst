@@ -196,3 +196,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r15_signoff_pass.rst``
+   * - r16
+     - 847a3f4, then 416ba79 for the last stage (clean checkout, 12 threads)
+     - whole sign-off with ``--release``: SIGNOFF PASS
+     - +8.0 (sign-off, SS)
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0
+     - 135,144
+     - 18,029
+     - ``r16_release_run.rst``
