@@ -151,6 +151,7 @@ make views        # hand-off views under build/cfec/views
 make signoff      # everything to GDS, the whole sign-off and the own scripts
 ```
 
-`make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `build/`
-may be a link to a folder elsewhere; every result is rebuilt from the
-committed files.
+`make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and
+`make signoff SIGNOFF_FLAGS=--release` adds the release bars (run r16).
+`build/` may be a link to a folder elsewhere; every result is rebuilt from
+the committed files.
