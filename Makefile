@@ -296,7 +296,9 @@ clock-rc:
 	  $(OPENROAD) -python flow/clock_rc.py
 
 # Clock arrivals per clock at SS on the tree stage's wire model, a global
-# route or an extraction: make clock-compare COMPARE_ODB=db COMPARE_PARASITICS=placement|global_route|file.spef
+# route or an extraction, with a histogram and the latest register's clock
+# path: make clock-compare COMPARE_ODB=db COMPARE_PARASITICS=placement|global_route|file.spef
+# [COMPARE_MODE=func|shift]
 clock-compare: | $(CORNER_LIBS)
 	$(OPENROAD) flow/clock_compare.tcl
 
