@@ -40,7 +40,7 @@ ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_DATA_S
 ECO_TIMING_SETTINGS = ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_FINAL_BUFFER ECO_DATA_GROUP
 FINAL_SETTINGS     = FILL_CELLS
 
-.PHONY: synth floorplan place scan cts route eco final picture views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl clock-rc clock-compare
+.PHONY: synth floorplan place scan cts route eco final picture views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl clock-rc clock-compare hold-trace
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -294,6 +294,10 @@ cell-mix: place
 clock-rc:
 	ODB=$(BUILD)/final.odb SPEF=$(SPEF_DIR)/SS.spef OUTPUT=$(REPORTS)/clock_rc.rst \
 	  $(OPENROAD) -python flow/clock_rc.py
+
+# Hold buffers by the stage that inserted them and the pins that they end on.
+hold-trace:
+	BUILD=$(BUILD) OUTPUT=$(REPORTS)/hold_trace.rst $(OPENROAD) -python flow/hold_trace.py
 
 # Clock arrivals per clock at SS on the tree stage's wire model, a global
 # route or an extraction, with a histogram and the latest register's clock
