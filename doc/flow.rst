@@ -520,9 +520,75 @@ now leaves the clock network alone.
 On run r17's tree, built on this model and routed with the spacing rule,
 the tree stage's skew came within 10 ps of the routing's extraction for
 every clock, and its earliest and latest flops read 8 to 25 ps late
-(``runs/r17_calibrated_trees.rst``). The spacing rule lowered the
-distribution's capacitance to 0.148 fF/um, which the model does not yet
-take in.
+(``runs/r17_calibrated_trees.rst``). ``make clock-rc`` on r17's finished
+layout with sign-off's SS extraction (all clocks together):
+
+.. list-table:: Clock wires of run r17 by level (sign-off's SS extraction)
+   :header-rows: 1
+
+   * - level
+     - nets
+     - length (um)
+     - R (ohm/um)
+     - C (fF/um)
+     - vias per net
+     - layers (share of length)
+   * - run (port to mux)
+     - 33
+     - 723
+     - 24.0
+     - 0.126
+     - 7.5
+     - M4 48%, M5 34%, M6 12%
+   * - distribution
+     - 166
+     - 8,881
+     - 27.8
+     - 0.148
+     - 30.3
+     - M4 55%, M5 33%, M6 6%
+   * - leaf
+     - 448
+     - 8,912
+     - 49.7
+     - 0.167
+     - 29.4
+     - M4 36%, M3 28%, M2 22%
+   * - gate to flop
+     - 1,399
+     - 25,564
+     - 58.3
+     - 0.182
+     - 32.1
+     - M3 46%, M2 30%, M4 18%
+   * - tree-stage clock-slew buffers
+     - 41
+     - 1,206
+     - 32.9
+     - 0.143
+     - 25.7
+     - M4 55%, M5 35%
+
+The spacing rule lowered the capacitance of the runs from 0.153 to
+0.126 fF/um and of the distribution from 0.169 to 0.148; R moved little.
+The model does not take this in yet: for the runs and distribution it
+would be 27.5 ohm/um and 0.146 fF/um. The router kept 88% of the
+distribution on M4 and M5 although the rule allows M4 to M7. The leaf
+level differs by domain: core_clk's leaf nets read 44.1 ohm/um, lane 0's
+64.6 and lane 1's 68.9, since the lanes' leaf nets run 85% on M2 and M3
+with 54 vias per net; their gate nets read 71.1 and 73.5 ohm/um. The leaf
+model of 56.3 ohm/um is therefore short for the lanes.
+
+The model is not the only cause of the tree-pin slew misses. Read again on
+r17's ``4_cts.odb`` at the leaf model, 62 clock nets have a load over
+55 ps (40 over 65 ps); at the distribution's 26.1 ohm/um, 16 are over
+55 ps and 6 over 65 ps. The slew repair runs before the balance, and the
+balance then moves groups of flops onto other nets of the free tree (750
+moves on core_clk) without reading their slew: run again right after the
+balance, the repair finds loads up to 141.1 ps at the leaf model. A
+register file's clock pin (25 fF) on a lane leaf net is the other cause.
+Trials of fixes, judged at the tree stage and on a global route, are in
+``runs/r18_tree_trials.rst``; none is in the flow yet.
 
 ``flow/cts.tcl`` builds the four functional trees with the functional SDC.
 The structure and its latency budget are in the specification, section
