@@ -93,7 +93,7 @@ foreach clock $clocks {
       break
     }
     set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
-    set path [linsert $path 0 [format "  %7.1f ps  slew %5.1f  fanout %3d  %s (%s)" [get_property $driver arrival_max_rise] [get_property $driver slew_max_rise] $loads [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]]
+    set path [linsert $path 0 [format "  %7.1f ps  slew %5.1f  fanout %3d  %s (%s)" [get_property $driver arrival_max_rise] [get_property $driver slew_max_rise] $loads [get_full_name $driver] [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] getName]]]
     set best ""
     set output [get_property $driver arrival_max_rise]
     foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
@@ -115,6 +115,8 @@ foreach clock $clocks {
   lappend path [format "  %7.1f ps  slew %5.1f  %s" [lindex $latest 1] [get_property [lindex $latest 0] slew_max_rise] $name]
   lappend details "" "$clock: clock path of the latest register, $name" {*}$path
 }
+# One line a puts: a single long string came out with bytes repeated.
 puts "clock arrivals at SS, $source"
-puts [join $lines \n]
-puts [join $details \n]
+foreach line [concat $lines $details] {
+  puts $line
+}
