@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could
 show. A second reading of the plan added three cases (rows 17 to 19), and
-rows 20 to 25 are findings from the clock trees of runs r09 to r16. Each
+rows 20 to 27 are findings from the clock trees of runs r09 to r18. Each
 row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. A run named ``test=...`` is a
 run of the top-level testbench. Every testbench run named here passed in
@@ -207,9 +207,10 @@ them all. A row whose run failed stays open.
      - Clock wire R and C per level from the extraction
        (``flow/clock_rc.py``); the tree stage estimates at 26.1 ohm/um and
        judges leaf slew at 56.3 ohm/um.
-     - run r17: the tree stage's skew within 10 ps of the routed
-       extraction for every clock; latest and earliest flops 8 to 25 ps
-       late, so the row stays open
+     - runs r17 and r18: the tree stage's skew within 10 ps of the routed
+       extraction for every clock; latest and earliest flops 7 to 25 ps
+       late, since the spacing rule lowered the distribution's C to
+       0.148 fF/um (flow notes, Clock wire model), so the row stays open
    * - 21
      - The routed trees were edited after the balance: the ECO's 75
        clock-slew buffers on single branches and the last stage's move of
@@ -217,8 +218,9 @@ them all. A row whose run failed stays open.
      - serious
      - Clock slew is repaired at the tree stage, before the balance, and
        no ECO round or later stage edits the clock network.
-     - run r17 (no clock edit after the tree stage); 23 tree pins over
-       65 ps remain on its routing, so the row stays open
+     - runs r17 and r18 (no clock edit after the tree stage); tree pins
+       over 65 ps remain (r18: worst 85.7 ps at SS), from the balance and
+       register-file clock pins (row 26), so the row stays open
    * - 22
      - No routing rule on the clocks: the distribution was routed like any
        signal.
@@ -227,7 +229,7 @@ them all. A row whose run failed stays open.
        (``flow/clock_ndr.tcl``); M6 and M7 allow only one or five times the
        minimum width.
      - run r17: distribution capacitance 0.148 fF/um against r16's 0.169;
-       most of it still on M4 and M5
+       88% of it still on M4 and M5
    * - 23
      - The clock muxes of core_clk and lane1_clk took 50 and 48 ps at SS,
        lane0_clk's 23 ps: core_clk's drove 8.7 fF of wire to the builder's
@@ -252,4 +254,23 @@ them all. A row whose run failed stays open.
      - serious
      - Padded runs that put every domain's shift window in one 80 ps
        window (specification, section Clock distribution).
-     - open: run r17, 336.9 to 426.3 ps on its routing
+     - open: run r18, 336.4 to 428.7 ps (skew 92.4) at sign-off
+   * - 26
+     - The tree stage repairs clock slew before its balance, and the balance
+       then moves groups of flops onto other nets without reading their
+       slew: run again right after r17's balance, the repair found loads up
+       to 141.1 ps at the leaf model. A register file's clock pin (25 fF)
+       shares a lane leaf net with up to 19 flops and gates.
+     - serious
+     - Trial v9: a clone of the net's driver for the moved groups, halfway
+       to them, and a buffer for each macro clock pin.
+     - open: on a global route v9 leaves 1 clock net over 65 ps where r17
+       had 11 (``runs/r18_tree_trials.rst``); not in the flow, not routed
+   * - 27
+     - The ECO rounds' RSZ-0032 messages count hold repairs, not buffers:
+       r17's rounds reported 408, 192 and 61 and inserted 1,944, 229
+       and 78.
+     - minor
+     - Hold buffers are counted as instances in each stage's database
+       (``flow/hold_trace.py``).
+     - run r18: 9,915 hold buffers against r16's 11,241

@@ -174,6 +174,12 @@ Hold buffers by mode and stage, against r16:
      - 7,956
      - 8,317
 
+Correction, from ``make hold-trace`` on the stage databases of r16 and
+r17: the ECO rows above are the rounds' RSZ-0032 messages, which count
+repairs, not buffers. Counted as instances, the rounds inserted 3,089,
+1,007 and 109 buffers in r16 and 1,944, 229 and 78 in r17, so the totals
+are 11,241 (r16) and 9,907 (r17); the tree-stage rows are exact.
+
 The tree stage inserted more than r16's: it repairs hold on arrivals at
 26.1 ohm/um, on which core_clk spreads over 84 ps where r16's tree read
 61 ps on its own model, so more launch and capture pairs straddle the

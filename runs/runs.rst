@@ -218,3 +218,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r17_tree_trials.rst``, ``r17_calibrated_trees.rst``
+   * - r18
+     - 60d154f (clean checkout, 12 threads; trials at 3 threads on r17's scan database)
+     - whole sign-off with ``--release``: SIGNOFF PASS; the clock targets still missed
+     - +17.5 (sign-off, SS)
+     - 0
+     - +2.0 (FF, shift)
+     - 0
+     - 0 (router)
+     - 135,144
+     - 18,029
+     - ``r18_clean_run.rst``, ``r18_tree_trials.rst``

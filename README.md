@@ -101,48 +101,68 @@ with sign-off's parasitics where the row names no other source.
 
 ## Status
 
-Release 1.0 (above) is the released design, and it is not signed off: sign-off
-passes from a clean checkout with `--release`, and every own script passes
-except `clock_tree`. The figures of the Targets table come from run r16 at
-commit 416ba79.
+Release 1.0 (above) is the current, released design, and it is not signed
+off: sign-off passes from a clean checkout with `--release`, and every own
+script passes except `clock_tree`. The Targets table gives its figures,
+from run r16 at commit 416ba79.
 
 Closed since run r10 (records r11 to r16 in `runs/`): setup and hold in
 both modes at every corner, signal slew, port registers against the
 clock's mean (see the records), and a sign-off pass from a clean checkout.
 
-The flow on main has moved on from the release, to a fourth attempt at the
-clock trees (commits bb61945 and 178cb33, record
-`runs/r17_calibrated_trees.rst`): the tree stage estimates clock wires with
-R and C taken from r16's extraction, repairs clock slew before its balance,
-routes the distribution at twice the minimum spacing, and no later stage
-edits the clock network. Run r17 builds it from r16's placement, through
-the ECO and finishing, and sign-off ran its `slack`, `clocks` and
-`electrical` checks on it (setup +15.5 ps and hold +3.0 ps, worst over
-modes and corners; `clocks` had not finished when the session stopped).
-The
-`clock_tree` script on its finished layout with sign-off's SS extraction:
+The flow on main is a fourth attempt at the clock trees (commits bb61945
+and 178cb33): the tree stage estimates clock wires with R and C from the
+routed extraction, repairs clock slew before its balance, the distribution
+is routed at twice the minimum spacing, and no later stage edits the
+clock network. Run r18 (`runs/r18_clean_run.rst`) built it from a clean
+checkout of commit 60d154f with `make signoff THREADS=12
+SIGNOFF_FLAGS=--release`:
 
-| clock | insertion (ps) | skew (ps) | worst tree-pin slew (ps) | r16 at sign-off: insertion, skew, slew |
-|---|---|---|---|---|
-| core_clk | 386.7 | 92.7 | 75.3 | 421.6, 115.1, 66.7 |
-| lane0_clk | 275.0 | 73.9 | 78.9 | 284.2, 87.1, 53.6 |
-| lane1_clk | 350.9 | 72.7 | 67.4 | 380.2, 80.7, 57.1 |
-| ring_clk | 152.3 | 4.0 | 24.4 | 136.4, 4.0, 49.1 |
-| scan_clk (shift) | 429.5 | 92.7 | 82.7 | 487.8, 118.0, 85.0 |
+```
+SIGNOFF PASS cfec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+```
 
-At FF every clock's skew is within 80 ps (core_clk and scan_clk 71.1 ps).
-The tree stage's skew agreed with the routing's extraction within 10 ps
-for every clock. The whole of `make signoff` has not run on this flow, nor
-from a clean checkout, so Release 1.0 stays the released design.
+`report.json` gives `verdict` PASS and `release` true; setup +17.5 ps and
+hold +2.0 ps, the worst over modes and corners. `lock` did not apply in
+the clone, which sits outside the project's working tree;
+`signoff run --only lock` passes in the working tree.
 
-Open:
-- The clock targets: insertion at SS (core_clk, lane1_clk by 0.9 ps,
-  scan_clk), skew at SS (core_clk, scan_clk) and tree-pin slew (leaf nets
-  that the tree stage judged under 55 ps read up to 78.9 ps), each on the
-  pending list.
-- Lane 1's counter bank and configuration registers sit by the ring, so
-  lane1_clk's tree spans 375 um; three placement regions for them made
-  global placement diverge.
+The `clock_tree` script on r18's finished layout with sign-off's
+parasitics (ps):
+
+| clock | SS insertion | SS skew | FF skew | tree-pin slew SS / TT | r16: SS insertion, SS skew |
+|---|---|---|---|---|---|
+| core_clk | 293.5 to 385.9 | 92.4 | 69.5 | 75.3 / 72.1 | 306.5 to 421.6, 115.1 |
+| lane0_clk | 200.9 to 276.3 | 75.4 | 50.9 | 85.7 / 80.5 | 197.1 to 284.2, 87.1 |
+| lane1_clk | 278.2 to 350.8 | 72.7 | 55.2 | 67.7 / 64.6 | 299.5 to 380.2, 80.7 |
+| ring_clk | 148.5 to 152.4 | 3.9 | 4.1 | 24.4 / 17.6 | 132.4 to 136.4, 4.0 |
+| scan_clk (shift) | 336.4 to 428.7 | 92.4 | 69.5 | 85.7 / 81.1 | 369.8 to 487.8, 118.0 |
+
+Insertion and skew are lower than Release 1.0's on every clock but
+ring_clk, whose insertion rose from 136.4 to 152.4 ps with the shorter
+run step, and at FF every skew is within 80 ps. The tree stage's
+skew agrees with the routed extraction within 10 ps for every clock. The
+clock targets are still missed, so Release 1.1 is not declared and
+Release 1.0 stays the released design. `runs/signoff.csv` holds r16's figures; r18's `record` check compared
+its figures with them and passed.
+
+Open, each on the pending list (`signoff/pending`) with its cause:
+- Insertion at SS: core_clk 385.9 ps, scan_clk 428.7 ps, lane1_clk
+  350.8 ps, against 350. core_clk's latest flop sits behind the mux
+  (42 ps), the builder's seven levels, a tree-stage slew buffer (41 ps)
+  and its clock gate (32 ps); scan_clk adds its run to the mux on top of
+  core_clk's tree; lane1_clk spans 375 um, because lane 1's counter bank
+  and configuration registers sit by the ring, and three placement regions
+  for them made global placement diverge.
+- Skew at SS: core_clk and scan_clk 92.4 ps, against 80.
+- Tree-pin slew over the SDCs' 65 ps: worst 85.7 ps at SS (a lane 0
+  clock gate, in both modes), 75.3 on core_clk, 67.7 on lane1_clk; 80.5
+  and 81.1 at TT. The balance moves groups of flops
+  onto nets after the slew repair, and a register file's 25 fF clock pin
+  shares a lane leaf net with flops. Trials at the tree stage
+  (`runs/r18_tree_trials.rst`, v9) cut the nets over 65 ps on a global
+  route from 11 to 1 without widening any skew; they are not in the flow
+  and have not been routed.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -208,5 +228,16 @@ make signoff      # everything to GDS, the whole sign-off and the own scripts
 
 `make signoff SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and
 `make signoff SIGNOFF_FLAGS=--release` adds the release bars (run r16).
+The tool refuses both flags in one run, since a release run compares its
+figures with the record: write the record in a run of its own.
+
+Analysis of a build, each printing or writing a report:
+
+```
+make clock-rc         # clock wire R and C per clock and level, from final.odb and sign-off's SS extraction
+make clock-compare COMPARE_ODB=db COMPARE_PARASITICS=placement|global_route|file.spef [COMPARE_MODE=shift]
+                      # flop clock arrivals per clock, a histogram and the latest register's clock path
+make hold-trace       # hold buffers by the stage that inserted them and the pins that they end on
+```
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
