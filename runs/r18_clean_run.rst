@@ -413,6 +413,12 @@ project's working tree. ``record`` compared the run with
 hold 0.002011 ns, cell area 20,672 um2 (r16 20,777), wire length
 1,092,670 um, power 127.92 mW (r16 128.18).
 
+The record run (command 3, 86 minutes at 3 threads beside this one) gave
+``SIGNOFF PASS cfec: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`` with the same figures, and wrote them to
+``runs/signoff.csv``: against r16's file, cell area, hold and setup slack,
+power and wire length changed, the other figures are equal.
+
 Worst slack per mode and corner (ps), the lowest of each report's paths:
 
 .. list-table::

@@ -68,10 +68,11 @@ Three tree structures have missed these targets
 (`runs/r09_tree_trials.rst`). `make signoff` exits with an error on this
 design, because `clock_tree` fails; that is expected until the clock trees
 close. Sign-off's own check of the register clock pins (60 ps at TT) passes
-at 46.6 ps. `runs/signoff.csv` holds r16's figures: sign-off ran again on
-r16's database with `--record` in the same clone and gave `SIGNOFF PASS`
-(27 checks passed; `record` wrote the file and so compared nothing). The integration notes, section Release, list the hand-off views
-of the release with their sizes and checksums.
+at 46.6 ps. Sign-off ran again on r16's database with `--record` and gave
+`SIGNOFF PASS` (27 checks passed); `runs/signoff.csv` has since been
+written by run r18 (Status, below). The integration notes, section
+Release, list the hand-off views of the release with their sizes and
+checksums.
 
 ## Targets
 
@@ -143,8 +144,10 @@ ring_clk, whose insertion rose from 136.4 to 152.4 ps with the shorter
 run step, and at FF every skew is within 80 ps. The tree stage's
 skew agrees with the routed extraction within 10 ps for every clock. The
 clock targets are still missed, so Release 1.1 is not declared and
-Release 1.0 stays the released design. `runs/signoff.csv` holds r16's figures; r18's `record` check compared
-its figures with them and passed.
+Release 1.0 stays the released design. r18's `record` check compared its figures with r16's
+`runs/signoff.csv` and passed; a separate `signoff run --record` on r18's
+database (`SIGNOFF PASS cfec: 27 passed`) then wrote the file, which now
+holds r18's figures.
 
 Open, each on the pending list (`signoff/pending`) with its cause:
 - Insertion at SS: core_clk 385.9 ps, scan_clk 428.7 ps, lane1_clk
