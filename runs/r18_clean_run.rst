@@ -69,7 +69,7 @@ run at 3 threads beside the sign-off.
    * - sign-off (second command)
      - 76
    * - own scripts
-     - running at this commit
+     - 18
 
 Synthesis, placement, scan and the tree stage
 ---------------------------------------------
@@ -452,10 +452,15 @@ in the clock network; 147,199 placed instances.
 Own scripts
 -----------
 
-The own scripts were running when this record was committed; the
-``clock_tree`` script had been run by hand on the same database and
-parasitics at every corner in both modes (the figures in the README and
-below). It fails at every corner:
+On the same database, with sign-off's parasitics (``make signoff`` runs
+them after the sign-off): PASS gray_bus at SS and FF (the four Gray
+pointer buses within 162.9 ps of spread at SS and 89.9 at FF, longest bit
+path 523.4 ps at SS and 324.3 at FF, against 250 and 800), cell_mix (SLVT
+1.5% of 147,199 instances), check_floorplan, four_state and scan_shift.
+FAIL clock_tree in all six modes and corners, on the pending list, so
+``make signoff`` ended with an error (its own scripts' result; the tool's
+verdict above is a pass). The same figures came from running the script
+by hand on the same inputs before make reached it:
 
 .. list-table::
    :header-rows: 1

@@ -128,8 +128,10 @@ hold +2.0 ps, the worst over modes and corners. `lock` did not apply in
 the clone, which sits outside the project's working tree;
 `signoff run --only lock` passes in the working tree.
 
-The `clock_tree` script on r18's finished layout with sign-off's
-parasitics (ps):
+The project's own scripts on r18: `gray_bus` (SS, FF), `cell_mix`,
+`check_floorplan`, `four_state` and `scan_shift` pass; `clock_tree` fails
+at every corner in both modes, so `make signoff` ends with an error. Its
+figures, on r18's finished layout with sign-off's parasitics (ps):
 
 | clock | SS insertion | SS skew | FF skew | tree-pin slew SS / TT | r16: SS insertion, SS skew |
 |---|---|---|---|---|---|
