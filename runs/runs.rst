@@ -273,3 +273,47 @@ in the record.
      - 135,144
      - 18,029
      - ``r19_fishbone_trials.rst``
+   * - r20
+     - a40dadc (clean checkout, 12 threads; the ECO rules round run again by hand after an out-of-memory stop)
+     - whole sign-off with ``--release``: SIGNOFF FAIL (slack: one shift-mode hold endpoint at FF; record); every clock within its insertion and skew limits, one tree pin at 66.2 ps; not released
+     - +6.8 (sign-off, SS)
+     - 0
+     - -4.4 (FF, shift)
+     - 0
+     - 0 (router); deck: pass
+     - 135,144
+     - 18,029
+     - ``r20_clean_run.rst``
+   * - r20 R
+     - a40dadc with ring_clk's mux at the median of its flops (r19's scan database, 3 threads)
+     - tree stage: rejected
+     -
+     -
+     -
+     -
+     -
+     - 135,144
+     - 18,029
+     - ``r20_clean_run.rst``
+   * - r20 S
+     - 60d154f's tree stages on r19's scan database (3 threads)
+     - tree stage: r18's trees on the new placement, rejected
+     -
+     -
+     -
+     -
+     -
+     - 135,144
+     - 18,029
+     - ``r20_clean_run.rst``
+   * - r20 T
+     - a40dadc with the ring's flops held beside ring_clk's pin (from r19's floorplan, 3 threads)
+     - global route; detailed route stopped (memory)
+     - -61.07 (global route estimates)
+     -
+     - -5.77 (global route estimates)
+     -
+     -
+     - 135,144
+     - 18,029
+     - ``r20_clean_run.rst``
