@@ -336,6 +336,14 @@ span 231.9 um, the wirelength after detailed placement falls from 822,514
 to 801,993 um, and the lane 1 crossings with ring_clk keep 360.8 ps of
 their 800 ps bound (368.9 ps before). The worst setup slack at placement
 falls from +14.2 to +1.0 ps.
+The ring's own registers then follow their configuration bus east: in run
+r20 63 of ring_clk's 65 flops stand at x = 196.5 to 204.1 um, 200 um from
+its pin on the west edge, so its run takes two buffers and ring_clk reads
+later than in r18, where the ring sat at the west end. Holding the ring's
+flops beside their pins as well (trial T in ``runs/r20_clean_run.rst``)
+gave ring_clk 111.7 to 112.4 ps at the tree stage but cost lane0_clk 30 ps
+of skew and the lane 1 crossings all but 53 ps of their bound; it is not
+in the flow.
 ``repair_design`` leaves a net under case analysis alone, so ``scan_en``,
 which reaches all 14,959 scan flops, and ``test_mode``, which reaches every
 clock mux, are freed from it while the design is repaired and get their

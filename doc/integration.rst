@@ -720,6 +720,18 @@ Requirements on the chip
 Release
 -------
 
+Release 1.1 is the design of run r18, commit 60d154f (RTL of c4c7cd1), from
+a clean checkout with ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``.
+Sign-off passed with the release bars; the clock trees miss the
+specification's insertion and skew limits at SS and its tree-pin slew (the
+README's section Release 1.1 lists each miss), so the block is released
+with those misses and is not signed off. Its views are not made: ``make
+views`` needs r18's final database, which was not kept, and a clean
+checkout of 60d154f rebuilds it with ``make views THREADS=12`` in about 3.5
+hours. Until then the views below, of Release 1.0, are the last views
+made; they differ from Release 1.1 in the clock trees, the ECO's buffers,
+the routing and so the timing, with the same ports, pins, outline and SDCs.
+
 Release 1.0 is the design of run r16, commit 416ba79 (RTL of c4c7cd1), from
 a clean checkout with ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``.
 Sign-off passed with the release bars, but the clock trees miss the
@@ -783,5 +795,5 @@ r16's abstract was equal byte for byte to that of run r15.
 Status
 ------
 
-Release 1.0 is current (section Release). The README's sections Targets and
-Status give the figures of run r16 and the open items.
+Release 1.1 is current (section Release). The README's sections Targets and
+Status give the figures of run r18 and the open items.
