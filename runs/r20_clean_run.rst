@@ -223,10 +223,19 @@ macros, power, ir, routing, goals). ``lock`` did not apply in the clone.
   (``u_core.u_chien.found_evaluator[7][1]``, 170.8 ps at FF), and the
   capturing lane 0 flop is clocked at 208.7 ps, 37.9 ps later, so the
   path from the port through two buffers (47.0 ps) falls 4.4 ps short of
-  the hold time and uncertainty. The flow's shift round ended with hold
-  at +10.00 ps in its own view, so that view did not see this path's FF
-  figure; why it did not was not traced. Nothing repaired it after the
-  rounds.
+  the hold time and uncertainty. The flow's shift round reported +10.00
+  ps of hold after its repair; that figure is taken before the round's
+  legalization and rerouting. Read afterwards in a session like the
+  flow's (``flow/load.tcl``, the shift SDC, both corners, the round's
+  ``6_2_eco.odb`` with its extraction ``6_2_eco.spef`` for both), the same
+  path reads -0.7 ps at FF; what moved it by 10.7 ps was not traced. In
+  that session the SDC's port budget takes
+  ``u_core.u_buffer.out_data[103]`` (174.7 ps at FF) as the register at
+  scan_clk's mean, where sign-off, with the FF corner alone, takes
+  ``found_evaluator[7][1]`` (170.8 ps), 3.9 ps earlier; on ``final.odb``
+  with sign-off's FF extraction the flow's session reads -0.2 ps. The
+  later rounds repair in functional mode only, so nothing repaired the
+  path after the shift round.
 - ``record``: power and wire length moved by more than the record allows
   from r18's figures in ``runs/signoff.csv``, both downwards; the record
   would have to be written again from this run.
