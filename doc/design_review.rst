@@ -10,8 +10,8 @@ the specification's budgets. Each
 row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. A run named ``test=...`` is a
 run of the top-level testbench. Every testbench run named here passed in
-the sign-off of run r16, the run of Release 1.0, whose bench check runs
-them all. A row whose run failed stays open.
+the sign-off of runs r16 (Release 1.0), r18 (Release 1.1) and r20, whose
+bench check runs them all. A row whose run failed stays open.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,13 @@ them all. A row whose run failed stays open.
        (core_clk 432.7 ps, lane1_clk 387.9 ps, scan_clk 517.4 ps at SS),
        run r15 failed (core_clk 421.2 ps, lane1_clk 381.1 ps, scan_clk
        487.3 ps at SS), and the release run r16 failed (core_clk 421.6 ps,
-       lane1_clk 380.2 ps, scan_clk 487.8 ps at SS, skew 115.1 ps), so the
-       row stays open and Release 1.0 carries the miss
+       lane1_clk 380.2 ps, scan_clk 487.8 ps at SS, skew 115.1 ps), run
+       r18, the run of Release 1.1, failed (core_clk 385.9 ps, lane1_clk
+       350.8 ps, scan_clk 428.7 ps at SS, skew 92.4 ps), and run r20 (the
+       fifth attempt) met insertion and skew at every corner (core_clk
+       321.3 ps, scan_clk 325.4 ps, skew 74.9 ps at SS) but failed on one
+       tree pin's slew (66.2 ps against 65 at SS), so the row stays open
+       and Release 1.1 carries the miss
    * - 8
      - Cell count: the unit table summed to 56,300, not about 50,000, with
        the key equation and the syndrome arrays underestimated.
