@@ -39,13 +39,21 @@ bench check runs them all. A row whose run failed stays open.
      - Gray pointer cleared on one side: write pointer 100, read pointer 90,
        a core reset alone clears the read pointer. Six Gray bits change at
        once, the write side sees a full buffer and the core re-reads 26
-       consumed words. A lane reset alone is the mirror case.
+       consumed words. A lane reset alone is the mirror case. The same
+       happens when a core reset starts within a few ns of a lane reset's
+       release, and a core reset alone that is not followed by a flush
+       leaves stale words that the deskew aligns on.
      - serious
-     - A pointer never jumps and clears only while both of its domains are
-       in reset. After a reset of one side, the core flushes by stepping
-       the read pointer up to the synchronized write pointer.
+     - Every lane reset clears both pointers. The core clears the read
+       pointer while it sees the lane reset, and the lane clears the write
+       pointer once it sees that back, so neither side reads a jump. A
+       core reset clears neither. After every reset, the core's own too,
+       the core flushes by stepping the read pointer up to the
+       synchronized write pointer.
      - ``test=lane0_reset``, ``test=lane1_reset``, ``test=core_reset``,
-       Gray-step assertions in the elastic buffer
+       ``test=core_reset_flush``, ``test=reset_overlap``, the buffer unit
+       bench's ``resets`` and ``mixed``, Gray-step assertions in the
+       elastic buffer
    * - 3
      - Unwritten deinterleaver words: for 1232 groups after alignment
        branch 0 returns words never written, so about 27 garbage codewords

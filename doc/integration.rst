@@ -636,7 +636,7 @@ ports.
   rising edge of its own clock that samples the release, every destination
   captures the configuration within one handshake round after its release,
   and the core flushes both elastic buffers until 127 core cycles after the
-  later lane has left reset.
+  core and both lanes have left reset.
 - A core reset can end a codeword on the stream without ``out_last``. The
   transmit path must discard such a codeword.
 

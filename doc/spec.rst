@@ -488,12 +488,12 @@ the same pair, and every 68 pairs. Otherwise alignment is lost, counted in
 ``ALIGN_LOSS``, and the search starts again with the pair that broke the
 rule.
 
-Lane reset. When the core sees a lane reset (through a synchronizer),
-alignment is dropped and counted in ``ALIGN_LOSS``, and both buffers are
-flushed by stepping their read pointers to the synchronized write pointers.
-The flush lasts while either lane is in reset and for 127 core cycles after
-both have left it, which empties a full buffer while the lane goes on
-writing. The search then starts again. A marker pair that arrives during
+Resets. When the core sees a lane reset (through a synchronizer),
+alignment is dropped and counted in ``ALIGN_LOSS``. After a core reset the
+core starts unaligned. In both cases both buffers are flushed by stepping
+their read pointers to the synchronized write pointers. The flush lasts
+while either lane or the core is in reset and for 127 core cycles after all
+have left it, which empties a full buffer while the lane goes on writing. The search then starts again. A marker pair that arrives during
 those 127 cycles is flushed, and the pair of the next frame aligns the
 lanes.
 
@@ -734,11 +734,13 @@ one. The SDC bounds each crossing with ``set_max_delay 0.8 ns
 
 Elastic buffer pointers. The write pointer (7 bits, Gray code) is
 synchronized into ``core_clk`` and the read pointer into the lane clock. A
-pointer changes by one Gray step at a time and never jumps. Each side sees
-the other side's reset through a synchronizer, and a pointer is cleared only
-while both of its domains are in reset. After a reset of one domain alone,
-the core flushes by stepping its read pointer up to the synchronized write
-pointer. The buffer holds 64 words. A word that arrives while the buffer is
+pointer changes by one Gray step at a time and never jumps, except that
+every lane reset clears both. The core clears the read pointer while it
+sees the lane reset through a synchronizer, and the lane clears the write
+pointer once it sees that back through a synchronizer of its own, so each
+pointer is cleared only while the other side ignores it. A core reset
+clears neither pointer. After every reset the core flushes by stepping its
+read pointer up to the synchronized write pointer. The buffer holds 64 words. A word that arrives while the buffer is
 full is dropped and counted in ``OVERFLOW``. The read side reads only a
 non-empty buffer, so underflow cannot occur.
 
@@ -790,9 +792,9 @@ pipelines that the reset clears.
      - clears
      - seen by the others
    * - ``lane0_rst_n``, ``lane1_rst_n``
-     - that lane's front end, Chase pipeline, buffer write control (not
-       the write pointer), configuration copy and counters. Lane inputs are
-       ignored.
+     - that lane's front end, Chase pipeline, buffer write control and
+       both pointers of its buffer, configuration copy and counters. Lane
+       inputs are ignored.
      - The core drops alignment, flushes both buffers and searches again.
        A codeword that the gearbox has started is aborted and counted.
    * - ``core_rst_n``
@@ -800,7 +802,7 @@ pipelines that the reset clears.
        buffer control (not the read pointers), configuration copy and
        counters. ``out_valid`` is low.
      - The lane write sides keep running and count overflow if a buffer
-       fills.
+       fills. The core flushes both buffers after the release.
    * - ``ring_rst_n``
      - ring node, configuration masters and handshake initiators.
        ``ring_out_start`` and ``ring_out_data`` are 0.

@@ -51,7 +51,8 @@ registers.
      - exit
    * - flush
      - none, ``lane0_flush`` and ``lane1_flush`` high
-     - to search 127 clocks after both ``laneN_in_reset`` are low
+     - to search 127 clocks after ``reset`` and both ``laneN_in_reset``
+       are low
    * - search
      - every head that is not a marker, and a held marker after 24
        discards of the other lane
@@ -61,11 +62,14 @@ registers.
      - to search when a pair breaks the marker rule, to flush on a lane
        reset
 
-A lane reset seen in any state starts the flush. The buffers step their read
-pointers while ``flush`` is high. A full buffer of 64 words, refilled at
+The core reset sets the flush, and so does a lane reset seen in any state.
+The buffers step their read pointers while ``flush`` is high and the core is
+out of reset. During a core reset they keep them, so a long reset fills the
+buffers and the lanes count overflow. A full buffer of 64 words, refilled at
 0.443 words per clock, is caught up after 64 / (1 - 0.443) = 115 clocks,
 plus three for the pointer synchronizer, so the flush runs on for 127 clocks
-once both lanes are out of reset, whatever the length of the reset.
+once the core and both lanes are out of reset, whatever the length of the
+reset.
 
 In search, a head that is not a marker is popped. A marker at one head
 waits while the other lane's heads are discarded. The 24th discard pops the

@@ -206,12 +206,12 @@ other side's reset.
    * - ``write_gray_synced``
      - core
      - write pointer, two core edges old
-   * - ``read_in_reset``
-     - lane
-     - core reset, synchronized
    * - ``write_in_reset`` (``read_lane_in_reset``)
      - core
      - lane reset, synchronized
+   * - ``read_cleared``
+     - lane
+     - ``write_in_reset``, synchronized back
 
 The buffer is full when ``write_gray`` equals ``read_gray_synced`` with its
 two upper bits inverted. A valid word is written when the buffer is not
@@ -242,16 +242,22 @@ pop without ``read_valid`` is ignored.
 
 While ``read_flush`` is high, ``read_valid`` is low, no read is issued, the
 head word is dropped, and the read pointer steps once a cycle until it
-reaches ``write_gray_synced``. Words written during the flush are dropped
+reaches ``write_gray_synced``. It does not step while ``read_reset`` is
+high. Words written during the flush are dropped
 when their pointer arrives before the flush ends. After the flush the head
 is fetched again.
 
 Resets
 ~~~~~~
 
-A pointer clears only while its own reset and the synchronized reset of the
-other side are both high. Neither side can see the other's pointer jump,
-since the other side is in reset while it happens.
+Every lane reset clears both pointers, and a core reset clears neither. The
+read side clears its pointer and drops the head word while
+``write_in_reset`` is high. The write side clears its pointer while its own
+reset and ``read_cleared`` are both high. So the read pointer jumps only
+while the lane is in reset and writes nothing, and the write pointer only
+while the core sees the lane reset and reads nothing. The round trip through
+the two synchronizers takes at most three core and four lane cycles (about
+12 ns), far inside the 64 cycles of a lane reset.
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +265,17 @@ since the other side is in reset while it happens.
    * - reset
      - write side
      - read side
-   * - lane alone
-     - pointer kept, no writes once the decoder has cleared
-     - ``read_lane_in_reset`` high, words still readable, flush at the core's
-       choice
-   * - core alone
+   * - lane
+     - no writes once the decoder has cleared, pointer cleared once
+       ``read_cleared`` is seen
+     - ``read_lane_in_reset`` high, pointer cleared, ``read_valid`` low from
+       the next cycle
+   * - core
      - keeps writing, overflow when the buffer fills
      - pointer kept, ``read_valid`` low, head fetched again after release
-   * - both
-     - pointer cleared once the core reset is seen
-     - pointer cleared once the lane reset is seen, buffer empty
+   * - both, in any order
+     - as in a lane reset
+     - as in a lane reset, buffer empty
 
 ``read_valid`` is also low during the first cycle of a core reset, before
 the head register clears.
@@ -277,8 +284,8 @@ Assertions
 ~~~~~~~~~~
 
 Each pointer update asserts that the new Gray value differs from the old one
-in exactly one bit. A clear is the only other update, and it happens only
-under both resets.
+in exactly one bit. A clear is the only other update, and it happens only in
+a lane reset.
 
 
 Resources and timing
@@ -405,33 +412,38 @@ before the flush ended. The bench also checks:
 - overflow only with at least 56 words held, and never more than 64 held;
 - a word at the head in the cycle after a pop whenever one was written long
   enough before;
-- each Gray pointer changes by at most one bit per clock except under both
-  resets, and each synchronized pointer lags its source by a few steps at
-  most;
+- each Gray pointer changes by at most one bit per clock except in a lane
+  reset, the read pointer jumping only while the lane is in reset and the
+  write pointer only while ``write_in_reset`` is high, and each synchronized
+  pointer lags its source by a few steps at most;
 - ``read_lane_in_reset`` within three core cycles of the lane reset.
 
 Its tests are ``stream`` (2.258 ns and 1.0 ns), ``fill`` and ``slowread``
 (read clock slower than the write clock, fills to 64 and overflow),
 ``flush``, ``resets`` (lane reset alone with and without a flush, core
-reset alone, both together) and ``mixed`` (random clock periods, all of the
-above and long stalls), each with three seeds.
+reset alone, both together, and a core reset that starts between 6 ns
+before and 8 ns after the release of a lane reset) and ``mixed`` (random
+clock periods, all of the above and long stalls), each with three seeds.
 
 Both benches were seen to fail on altered RTL: ties in the merge or the
 selection, the erasure bound, the key comparison, a clock gate enable, the
 front end's reset, the full test, the prefetch test, a pointer cleared by
 one reset alone, a binary pointer in place of the Gray one, the read
 address and the flush. The Chase bench also fails on a single flipped bit
-in the expected results.
+in the expected results. The buffer bench in its present form was run on
+four of these: the write pointer cleared without ``read_cleared``, the read
+pointer cleared only under both resets, each pointer cleared under its own
+reset and the other side's synchronized reset, and the head word kept in a
+lane reset. It failed on each. The other alterations were run on its
+earlier form, before every lane reset cleared both pointers.
 
 
 Limits
 ------
 
-- A pointer clear needs both resets to overlap by more than the
-  synchronizer delay. If a core reset starts while a lane reset is ending,
-  one side may clear and the other not. The read side then sees up to 127
-  words, and the flush that follows the lane reset restores consistency.
-  Words written around that moment may be lost or read twice.
+- Both pointers clear only if the lane reset outlasts the round trip of the
+  two synchronizers. A lane reset shorter than that, which is far below the
+  specification's minimum, may clear the read pointer alone.
 - The write side counts overflow from a read pointer that is two lane
   cycles old, so a word can be dropped while up to about eight entries have
   just been freed by pops.

@@ -17,10 +17,11 @@ module elastic_buffer (
 
   logic [6:0] write_gray;
   logic [6:0] read_gray;
+  logic       write_in_reset;    // lane reset seen by the core
 
   // WRITE SIDE
 
-  logic       read_in_reset;
+  logic       read_cleared;      // the core has seen the lane reset and holds the read pointer at 0
   logic [6:0] read_gray_synced;
   logic       write_clear;
   logic       full;
@@ -29,11 +30,12 @@ module elastic_buffer (
   logic [6:0] write_binary_next;
   logic [6:0] write_gray_next;
 
-  cfec_sync u_read_reset_sync (.clk(write_clk), .d(read_reset), .q(read_in_reset));
+  cfec_sync u_read_cleared_sync (.clk(write_clk), .d(write_in_reset), .q(read_cleared));
   cfec_sync #(.WIDTH(7)) u_read_pointer_sync (.clk(write_clk), .d(read_gray), .q(read_gray_synced));
 
-  // Pointers clear only while both sides are in reset, so neither side ever sees the other's pointer jump.
-  assign write_clear       = write_reset & read_in_reset;
+  // Every lane reset clears both pointers. The core clears the read pointer when it sees the lane reset, and the
+  // write pointer follows once that is seen back here, so each jump happens while the other side ignores it.
+  assign write_clear       = write_reset & read_cleared;
   assign full              = write_gray == {~read_gray_synced[6:5], read_gray_synced[4:0]};
   assign push              = write_valid & ~full;
   assign write_overflow    = write_valid & full;
@@ -82,7 +84,6 @@ module elastic_buffer (
 
   // READ SIDE
 
-  logic       write_in_reset;
   logic [6:0] write_gray_synced;
   logic       read_clear;
   logic [6:0] read_binary;
@@ -98,7 +99,7 @@ module elastic_buffer (
   cfec_sync #(.WIDTH(7)) u_write_pointer_sync (.clk(read_clk), .d(write_gray), .q(write_gray_synced));
 
   assign read_lane_in_reset = write_in_reset;
-  assign read_clear         = read_reset & write_in_reset;
+  assign read_clear         = write_in_reset;
   assign read_binary_next   = read_binary + 7'd1;
   assign read_gray_next     = read_binary_next ^ (read_binary_next >> 1);
   assign head_present       = read_gray != write_gray_synced;
@@ -108,12 +109,12 @@ module elastic_buffer (
   // popped, so the prefetched word still counts against the 64 entries.
   assign read_valid    = head_valid & ~read_flush & ~read_reset;
   assign take          = read_pop & read_valid;
-  assign step          = read_flush ? head_present : take;
+  assign step          = read_flush ? head_present & ~read_reset : take;
   assign fetch         = ~read_reset & ~read_flush & (head_valid ? take & next_present : head_present);
   assign fetch_address = head_valid ? read_binary_next[5:0] : read_binary[5:0];
 
   always_ff @(posedge read_clk) begin
-    if (read_reset || read_flush) begin
+    if (read_reset || read_flush || write_in_reset) begin
       head_valid <= 1'b0;
     end else if (!head_valid || take) begin
       head_valid <= fetch;

@@ -27,16 +27,14 @@ module lane_deskew (
 
   // FLUSH
 
-  // The flush runs on for DRAIN_CYCLES after both lanes leave reset, which covers the catch-up of a full buffer.
+  // The flush runs on for DRAIN_CYCLES after the core and both lanes leave reset, which covers the catch-up of a
+  // full buffer. The buffers keep their read pointers while the core is in reset.
   logic       flush;
   logic [6:0] drain;
   logic       halt;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      flush <= 1'b0;
-      drain <= '0;
-    end else if (lane0_in_reset | lane1_in_reset) begin
+    if (reset | lane0_in_reset | lane1_in_reset) begin
       flush <= 1'b1;
       drain <= 7'(DRAIN_CYCLES);
     end else begin

@@ -81,9 +81,9 @@ reason = "elastic buffer Gray pointers, one step a clock; synthesis shares each 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.u_sync.q", "u_lane0_reset_sync.u_sync.q", "u_lane1_reset_sync.u_sync.q"]
+from = ["u_lane0_reset_sync.u_sync.q", "u_lane1_reset_sync.u_sync.q", "u_lane0.u_buffer.u_write_reset_sync.q", "u_lane1.u_buffer.u_write_reset_sync.q"]
 modes = ["func"]
-reason = "each side of an elastic buffer sees the other side's synchronized reset through a synchronizer of its own"
+reason = "the read side of an elastic buffer sees the lane reset through a synchronizer, and the write side sees that back through one of its own before it clears the write pointer"
 
 [[crossing]]
 scheme = "synchroniser"

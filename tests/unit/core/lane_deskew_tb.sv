@@ -239,7 +239,14 @@ module lane_deskew_tb;
     void'($urandom(32'hde5c));
     repeat (3) @(negedge clk);
     reset = 0;
-    run(5);
+
+    // the flush follows the core reset for 127 cycles
+    run(120);
+    if (!lane0_flush || !lane1_flush)
+      fail("flush ended early after the core reset");
+    run(10);
+    if (lane0_flush || lane1_flush)
+      fail("flush still high 130 cycles after the core reset");
 
     // directed search window: 23 discards pair, 24 do not
     window_case(0, 1);

@@ -147,7 +147,7 @@ module elastic_buffer_tb;
     was_valid <= read_valid;
 
     // one pop a cycle: a word written long enough ago follows at once
-    if (expect_valid && !read_valid && !read_flush && !read_reset) fail("no word after a pop with more held");
+    if (expect_valid && !read_valid && !read_flush && !read_reset && !read_lane_in_reset) fail("no word after a pop with more held");
     expect_valid = 1'b0;
 
     if (read_valid && read_pop) begin
@@ -188,7 +188,8 @@ module elastic_buffer_tb;
     return binary;
   endfunction
 
-  // a pointer may jump to zero only while both sides are in reset
+  // A pointer may jump to zero only in a lane reset. The read pointer must do so while the write side
+  // is in reset, and the write pointer while the read side sees the lane reset.
   logic [6:0] write_gray_last = '0;
   logic [6:0] read_gray_last = '0;
   bit         write_clear_last = 1'b1;
@@ -199,12 +200,12 @@ module elastic_buffer_tb;
       fail($sformatf("write pointer jumped from %b to %b", write_gray_last, dut.write_gray));
     end
     // the synchronized read pointer lags the read pointer by a few steps at most
-    if (!read_reset && !dut.read_in_reset &&
+    if (!write_reset && !dut.read_cleared &&
         7'(gray_to_binary(dut.read_gray) - gray_to_binary(dut.read_gray_synced)) > 7'd12) begin
       fail($sformatf("synchronized read pointer %b against %b", dut.read_gray_synced, dut.read_gray));
     end
     write_gray_last <= dut.write_gray;
-    write_clear_last <= write_reset && read_reset;
+    write_clear_last <= write_reset && dut.write_in_reset;
   end
 
   always @(posedge read_clk) begin
@@ -216,7 +217,7 @@ module elastic_buffer_tb;
       fail($sformatf("synchronized write pointer %b against %b", dut.write_gray_synced, dut.write_gray));
     end
     read_gray_last <= dut.read_gray;
-    read_clear_last <= write_reset && read_reset;
+    read_clear_last <= write_reset;
   end
 
   // read_lane_in_reset follows the write reset within three read cycles
@@ -252,10 +253,28 @@ module elastic_buffer_tb;
     flush_end = $realtime;
   endtask
 
-  task automatic lane_reset(bit flush_after);
+  // A lane reset must outlast the round trip of the two reset synchronizers, or only the read pointer
+  // clears. The specification's 64 cycles cover that at every clock ratio of these tests.
+  function automatic int lane_reset_least();
+    return $rtoi($ceil(3.0 * read_period / write_period)) + 5;
+  endfunction
+
+  // Every lane reset clears both pointers, and the words held are gone once the read side has seen it.
+  task automatic lane_start();
     @(negedge write_clk);
     write_reset = 1'b1;
-    write_cycles($urandom_range(3, 70));
+    wait (read_lane_in_reset == 1'b1);
+    @(posedge read_clk);
+    #(read_period / 4);
+    cleared += held_sequence.size();
+    held_sequence.delete();
+    held_time.delete();
+  endtask
+
+  task automatic lane_reset(bit flush_after);
+    real started = $realtime;
+    lane_start();
+    write_cycles($urandom_range(lane_reset_least(), 70) - $rtoi(($realtime - started) / write_period));
     write_reset = 1'b0;
     if (flush_after) begin
       wait (read_lane_in_reset == 1'b0);
@@ -272,20 +291,13 @@ module elastic_buffer_tb;
 
   task automatic both_resets();
     fork
-      begin
-        @(negedge write_clk);
-        write_reset = 1'b1;
-      end
+      lane_start();
       begin
         @(negedge read_clk);
         read_reset = 1'b1;
       end
     join
     write_cycles(64);
-    // both pointers are cleared by now, and every word held is gone
-    cleared += held_sequence.size();
-    held_sequence.delete();
-    held_time.delete();
     fork
       begin
         write_cycles($urandom_range(0, 20));
@@ -296,6 +308,27 @@ module elastic_buffer_tb;
         read_reset = 1'b0;
       end
     join
+  endtask
+
+  // A core reset that starts between 6 ns before and 8 ns after the release of a lane reset.
+  task automatic overlap();
+    real offset = $urandom_range(0, 28) * 0.5 - 6.0;
+    real started = $realtime;
+    lane_start();
+    write_cycles(60 - $rtoi(($realtime - started) / write_period));
+    if (offset < 0) begin
+      #(4 * write_period + offset);
+      read_reset = 1'b1;
+      #(-offset);
+      write_reset = 1'b0;
+    end else begin
+      #(4 * write_period);
+      write_reset = 1'b0;
+      #(offset);
+      read_reset = 1'b1;
+    end
+    read_cycles(64);
+    read_reset = 1'b0;
   endtask
 
   initial begin
@@ -328,12 +361,13 @@ module elastic_buffer_tb;
       "resets", "mixed": begin
         repeat (40) begin
           write_cycles($urandom_range(20, 400));
-          case ($urandom_range(0, test == "mixed" ? 5 : 3))
+          case ($urandom_range(0, test == "mixed" ? 6 : 4))
             0: lane_reset(1'b0);
             1: lane_reset(1'b1);
             2: core_reset();
             3: both_resets();
-            4: flush($urandom_range(1, 80));
+            4: overlap();
+            5: flush($urandom_range(1, 80));
             default: begin
               pop_percent = 0;
               write_cycles($urandom_range(50, 150));
