@@ -150,7 +150,7 @@ CLOCK_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 CLOCK_WIRE_LENGTH = 130
 # Clock-path slew (ps) on the calibrated wire model at the tree stage: loads
 # over CLOCK_SLEW_TARGET get buffers, those within CLOCK_SLEW_GROUP um sharing
-# one (flow/clock_slew.tcl), 15 ps under the SDCs' 65 for the routing.
+# one (flow/clock_slew.tcl), 10 ps under the SDCs' 65 for the routing.
 CLOCK_SLEW_TARGET = 55
 CLOCK_SLEW_GROUP = 40
 CLOCK_NDR_LAYERS = M6:M7
@@ -177,6 +177,12 @@ SCAN_CLOCK_PAD_DELAY = 16
 # first pass of this netlist inserted 16,870 hold buffers.
 HOLD_MARGIN   = 5
 ECO_HOLD_MARGIN = 10
+# The shift round repairs before its own legalization and rerouting, and its
+# SDC takes the ports' reference register with both corners loaded. In run
+# r20 its closing +10.00 ps became -4.4 ps at sign-off's FF corner on one
+# scan-mode input path (10.7 ps lost to the round's routing, 3.9 ps to the
+# reference register), so the round aims 25 ps.
+ECO_SHIFT_HOLD_MARGIN = 25
 
 # ROUTING
 
