@@ -217,8 +217,9 @@ targets a read-only register (the write is then ignored). A frame whose
 command is none passes unchanged apart from the hop count.
 
 A ``ring_in_start`` during bytes 1 to 3 starts a new frame and abandons the
-old one. An abandoned frame is forwarded as received, and it performs no
-access if it was abandoned before byte 2. While ``ring_rst_n`` holds the
+old one. A frame abandoned before byte 2 is forwarded as received and
+performs no access. A frame abandoned at byte 3 has made its access, and a
+read has returned its data in byte 2. While ``ring_rst_n`` holds the
 node in reset, incoming bytes are ignored and ``ring_out_start`` and
 ``ring_out_data`` are 0. The first frame accepted after release starts at
 ``E3`` (see the reset timing in the specification).
@@ -263,14 +264,15 @@ byte at the even address. They saturate at 65535.
      - 0x00
      - write ``[0] = 1`` to take a snapshot. Read: ``[0]`` busy, ``[1]``
        lane 0 was in reset, ``[2]`` lane 1 was in reset, ``[3]`` core was
-       in reset at the last snapshot. Bits ``[3:1]`` read 0 until a
-       snapshot completes after a ring reset
+       in reset at the last snapshot, ``[7:4]`` read as 0. Bits ``[3:1]``
+       read 0 until a snapshot completes after a ring reset
    * - 0x05
      - ``CONFIG_STATUS``
      - R
      -
      - ``[0]`` lane 0, ``[1]`` lane 1, ``[2]`` core: the destination has
-       acknowledged a capture of the current master values
+       acknowledged a capture of the current master values, ``[7:3]`` read
+       as 0
    * - 0x10, 0x11
      - ``LANE0_CODEWORDS``
      - R
@@ -335,7 +337,8 @@ byte at the even address. They saturate at 65535.
      - ``CORE_STATE``
      - R
      -
-     - ``[0]`` aligned, ``[1]`` framed, at the snapshot
+     - ``[0]`` aligned and ``[1]`` framed at the snapshot, ``[7:2]`` read
+       as 0
 
 Counter registers read the holding banks of the last snapshot, which stay
 as they are until the next snapshot completes. Addresses that the table does
@@ -346,8 +349,9 @@ Snapshot
 
 A write of 1 to ``SNAPSHOT[0]`` sends a request to lane 0, lane 1 and the
 core. Each copies its counters into its bank and clears them in the same
-cycle. ``SNAPSHOT[0]`` reads 1 until all three have acknowledged. A domain
-in reset answers at once with zeros in its bank and its bit in
+cycle. ``SNAPSHOT[0]`` reads 1 until all three have acknowledged.
+``SNAPSHOT[0]`` reads 0 at most 12 ring cycles (60 ns) after byte 2 of the
+write. A domain in reset answers at once with zeros in its bank and its bit in
 ``SNAPSHOT[3:1]`` set. A write of 1 while busy is ignored and the status
 reports done as usual. A counter read while busy is undefined, because the bank
 may be loading, so software waits for ``SNAPSHOT[0] = 0`` first. The banks

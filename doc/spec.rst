@@ -460,8 +460,9 @@ Abort
 
 When alignment is lost while the gearbox is partway through a codeword, it
 signals an abort. The syndrome stage discards its accumulator and erasure
-list, the codeword buffer returns the slot, and the codeword is counted in
-``DROP_ALIGN``. Each realignment costs at most the codeword that it cuts.
+list, and the codeword buffer returns the slot. The codeword is counted in
+``DROP_ALIGN``, also when it was refused at admission and counted in
+``DROP_FULL``. Each realignment costs at most the codeword that it cuts.
 
 
 Deskew
@@ -777,8 +778,9 @@ Timing at the ports. Let ``E1`` be the first rising edge of a domain's clock
 at which its reset port is sampled at a new level, and ``E2``, ``E3`` the
 following edges. After assertion, the domain is in reset from ``E3``.
 Transfers presented at ``E1`` and ``E2`` may still be taken, and none from
-``E3`` on. After release, the domain leaves reset at ``E3``: the first
-transfer accepted is the one presented at ``E3``.
+``E3`` on, except that the output stream may still move a beat at ``E3``.
+After release, the domain leaves reset at ``E3``: the first transfer
+accepted is the one presented at ``E3``.
 
 The minimum reset length is 64 cycles of the domain's own clock. It covers
 the two-stage synchronizers of the other domains that must see the reset
@@ -808,8 +810,8 @@ pipelines that the reset clears.
        ``ring_out_start`` and ``ring_out_data`` are 0.
      - The handshakes deliver the reset values to every destination.
 
-A core reset can cut a codeword on the output stream: ``out_valid`` falls
-from ``E3`` and the codeword never gets ``out_last``. The transmit path must
+A core reset can cut a codeword on the output stream: ``out_valid`` is low
+after ``E3`` and the codeword never gets ``out_last``. The transmit path must
 discard a codeword that ends without ``out_last``. No codeword that starts
 after the release is partial.
 

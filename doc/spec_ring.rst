@@ -279,8 +279,6 @@ Latencies
      - at most one round, 43 ns seen
    * - snapshot request to banks loaded
      - 3 destination cycles (6.8 ns in a lane, 3 ns in the core)
-   * - snapshot write to ``SNAPSHOT[0] = 0``
-     - about 8 ring cycles (40 ns)
 
 A round is four crossings. The request needs up to three destination cycles
 to be captured and acknowledged, and the acknowledge needs two ring cycles
