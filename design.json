@@ -57,6 +57,8 @@
       "+test=lane0_reset",
       "+test=lane1_reset",
       "+test=core_reset",
+      "+test=core_reset_flush",
+      "+test=reset_overlap",
       "+test=ring_reset",
       "+test=all_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=search",

@@ -24,7 +24,10 @@ group between lane 0 and lane 1 of one pair.
 All inputs change on the falling edge of their clock. Resets are asserted
 and released on a falling edge, so ``E1`` is always the next rising edge,
 and the bench keeps a model of each domain's reset synchronizer to know
-from which edge a domain is in reset.
+from which edge a domain is in reset. The one exception is the core reset of
+``reset_overlap``, which falls at a set offset from a lane release. It is
+moved by 4 ps when it would come within 2 ps of a rising edge of
+``core_clk``.
 
 The output checker works on whole codewords:
 
@@ -37,6 +40,13 @@ The output checker works on whole codewords:
 - A jump forward is allowed only once per lane or core reset and once per
   long stall, and only within 5 us to 8 us of it. It must land on a whole
   codeword of the list. Repeated, corrupted and partial codewords fail.
+- In ``core_reset_flush`` and ``reset_overlap`` the jump after a reset has
+  one allowed target, forward or back. The flush ends 127 core cycles after
+  the last domain has left reset, and delivery must go on at the first
+  codeword of the frame whose marker is the first to be taken on both lanes
+  after that. Both runs place their resets so that no marker is taken in
+  the 60 ns before the end of the flush, where the Chase pipeline could
+  still hold it, and fail if one is.
 - A codeword without ``out_last`` is allowed only when the core reset cuts
   it.
 - At the end of the streams the last codeword of the list must have been
@@ -58,7 +68,8 @@ Counters
 Every run with traffic ends with a snapshot once the streams have ended and
 the output has been idle for 2000 cycles. The bench sums the banks of all
 snapshots since each domain's last reset and compares them with what it
-observed.
+observed. A bank that is read after its domain has been reset again is
+checked but not added.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +85,9 @@ observed.
      - from the bench's Chase reference
    * - ``LANEn_OVERFLOW``, ``DROP_FULL``
      - 0, except ``DROP_FULL`` in ``stall``, which must equal the codewords
-       skipped
+       skipped, and ``LANEn_OVERFLOW`` in ``core_reset_flush``, which must
+       lie between ``w - 66`` and ``w - 48`` for the ``w`` words that the
+       lane took while the core was in reset
    * - ``RS_CODEWORDS``, ``RS_UNCORRECTABLE``
      - counted from the delivered statuses
    * - ``RS_CORRECTED``, ``RS_SYMBOLS``
@@ -177,6 +190,29 @@ Runs
      - core reset for 64 cycles in the middle of a codeword on the output
      - exactly one cut codeword, one jump, at least 20 codewords after it,
        core counters restart
+   * - ``core_reset_flush``
+     - workload
+     - both lanes and the far end at -50 ppm, so a word in every cycle,
+       lane 1 10 ns late, ``out_ready`` high. Core reset for 300 cycles
+       from about 30 ns before a marker, so that one marker pair is written
+       early in the reset, the next is dropped and the one after comes
+       during the flush
+     - delivery goes on exactly at the frame of the first marker pair after
+       the flush, every codeword after it as the model gives, ``ALIGN_LOSS``
+       and ``DROP_ALIGN`` 0, ``LANEn_OVERFLOW`` in its range
+   * - ``reset_overlap``
+     - workload
+     - both lanes and the far end at +150 ppm, lane 1 10 ns late,
+       ``out_ready`` high. 58 sequences, for lane 0 and then lane 1: a lane
+       reset of 64 cycles, and a core reset of 64 cycles that falls from
+       6 ns before to 8 ns after the lane release in steps of 0.5 ns. A
+       marker pair comes between the core release and the end of the flush.
+       Both streams go back by whole frames when the case would run out
+     - for every sequence, delivery goes on at the frame of the first marker
+       pair after the flush with that frame's three codewords as the model
+       gives, and a snapshot taken then reads 0 for both ``LANEn_OVERFLOW``.
+       At the end, counters as for ``workload`` since the last resets,
+       ``ALIGN_LOSS`` and ``DROP_ALIGN`` 0
    * - ``ring_reset``
      - margin
      - margin 4 and ``CONTROL`` 00 before traffic. A ring reset of 200
@@ -233,8 +269,10 @@ the lanes must keep margin 2, although margin 4 was delivered before. A lane
 that took the held configuration without a capture would decode those words
 at margin 4.
 
-Every run has a watchdog of 60 us of simulated time. Together the twelve
-runs take about 6 s. A missing or short case file fails the run.
+Every run has a watchdog of 60 us of simulated time, ``reset_overlap`` one
+of 200 us. Together the fourteen runs take about 26 s, of which
+``reset_overlap`` takes about 14 s for its 142 us. A missing or short case
+file fails the run.
 
 Mutant check
 ------------
@@ -277,12 +315,18 @@ Not covered
 - Counted back from a codeword's last correction, the 16th and earlier
   corrections lie in beats 0 to 31 in every case, and some of them see only
   one value of other beat or lane bits.
-- ``NUM_LRP`` other than 2, overflow of an elastic buffer, counter
-  saturation, more than 63 erasures in a codeword and a ``CHASE_MARGIN``
-  write that meets a capture on the lane side at an exact phase are not
-  exercised.
-- The time to realign after a reset is not checked. Any whole number of
-  codewords may be lost, as long as delivery resumes in order.
+- ``NUM_LRP`` other than 2, overflow of an elastic buffer outside a long
+  core reset, counter saturation, more than 63 erasures in a codeword and a
+  ``CHASE_MARGIN`` write that meets a capture on the lane side at an exact
+  phase are not exercised.
+- Outside ``core_reset_flush`` and ``reset_overlap`` the time to realign
+  after a reset is not checked. Any whole number of codewords may be lost,
+  as long as delivery resumes in order.
+- ``reset_overlap`` sweeps the end of a lane reset against the start of a
+  core reset, one lane at a time and with both resets at their minimum
+  length. The start of a lane reset inside a core reset, both lanes reset
+  together and longer resets are not swept. The buffer pointers at the
+  overlap follow from the traffic and are not chosen.
 - A lane reset is checked at ``E3`` of its release only. Words presented at
   ``E1`` and ``E2`` of an assertion are not observable from the ports.
 - Scan mode and ``scan_out`` are not exercised.

@@ -19,6 +19,12 @@ module cfec_tb;
   localparam int IDLE_END = 2000;          // core cycles without out_valid that end a run
   localparam int STALL_CYCLES = 300;
   localparam int RING_RESET_LONG = 200;    // ring cycles, ends about 420 ns into traffic in ring_reset
+  localparam int FLUSH_CYCLES = 127;       // deskew flush after the last domain leaves reset
+  localparam int FLUSH_RESET_CYCLES = 300;
+  localparam int OVERLAP_STEPS = 29;       // core reset from 6 ns before to 8 ns after the lane release
+  localparam int OVERLAP_WORDS = 1600;     // lane words that one overlap sequence takes, up to its timeout
+  localparam real OVERLAP_MARKER_DELAY = 241.0;  // ns from the lane reset to the marker pair in the flush
+  localparam real RESUME_WAIT = 3000.0;    // ns from the end of the flush to the third codeword
 
   int lane_ppm [2] = '{0, 0};
   int far_ppm = 0;
@@ -296,6 +302,10 @@ module cfec_tb;
   int       ring_reset_edges = 0;
   bit       lane_release_word [2] = '{1'b0, 1'b0};
   int       lane_releases [2] = '{0, 0};
+  int       lane_reset_edges [2] = '{0, 0};
+  real      lane_left_at [2] = '{0.0, 0.0};
+  real      core_entered_at = 0.0;
+  real      core_left_at = 0.0;
 
   // configuration as the ring masters hold it, and the times at which each destination may change
   int  margin_master = 2;
@@ -329,10 +339,16 @@ module cfec_tb;
   int      next_word [2] = '{0, 0};
   longint  rate_accumulator [2] = '{0, 0};
   int      presented_word [2] = '{-1, -1};
+  real     presented_at [2] = '{0.0, 0.0};
+  int      rewind_words [2] = '{0, 0};     // whole frames to replay, applied at the next falling edge
 
   // words taken since the lane's last reset
   real     taken_time [2][$];
   int      taken_word [2][$];
+
+  // marker words taken, over the whole run
+  real     marker_time [2][$];
+  int      marker_word [2][$];
 
   function automatic bit stream_done(int lane);
     return stream_running[lane] && next_word[lane] >= lane_hard[lane].size();
@@ -346,6 +362,9 @@ module cfec_tb;
       next_word[lane] = start_index[lane];
       rate_accumulator[lane] = longint'(1000000 + lane_ppm[lane]) - longint'(1000000 + far_ppm);
     end
+    next_word[lane] -= rewind_words[lane];
+    rewind_words[lane] = 0;
+    presented_at[lane] = $realtime;
     if (stream_running[lane] && next_word[lane] < lane_hard[lane].size()) begin
       rate_accumulator[lane] += longint'(1000000 + far_ppm);
       if (rate_accumulator[lane] >= longint'(1000000 + lane_ppm[lane])) begin
@@ -387,6 +406,7 @@ module cfec_tb;
     lane_in_reset[lane] = !lane_sync[lane][1];
     lane_sync[lane] = {lane_sync[lane][0], lane == 0 ? lane0_rst_n : lane1_rst_n};
     if (lane_in_reset[lane]) begin
+      lane_reset_edges[lane]++;
       taken_time[lane].delete();
       taken_word[lane].delete();
       lane_bank_clear(lane);
@@ -395,6 +415,7 @@ module cfec_tb;
       if (was_in_reset) begin
         lane_release_word[lane] = presented_word[lane] >= 0;
         lane_releases[lane]++;
+        lane_left_at[lane] = $realtime;
         note($sformatf("lane %0d leaves reset at word %0d", lane, presented_word[lane]));
         margin_event(lane, $realtime, 2);
         margin_event(lane, $realtime + 0.001, margin_master);
@@ -403,6 +424,10 @@ module cfec_tb;
         taken_time[lane].push_back($realtime);
         taken_word[lane].push_back(presented_word[lane]);
         word_taken_at[lane][presented_word[lane]] = $realtime;
+        if (lane_marker_bit[lane][presented_word[lane]] && presented_word[lane] != suppress_marker[lane]) begin
+          marker_time[lane].push_back($realtime);
+          marker_word[lane].push_back(presented_word[lane]);
+        end
       end
     end
   endtask
@@ -416,10 +441,13 @@ module cfec_tb;
     core_in_reset = !core_sync[1];
     core_sync = {core_sync[0], core_rst_n};
     if (core_in_reset) begin
+      if (!was_in_reset)
+        core_entered_at = $realtime;
       core_reset_edges++;
       core_bank_clear();
     end
     else if (was_in_reset) begin
+      core_left_at = $realtime;
       control_event($realtime, 3);
       control_event($realtime + 0.001, control_master);
     end
@@ -500,6 +528,9 @@ module cfec_tb;
   int           skip_permits = 0;
   real          skip_permit_until = 0.0;
   int           skipped = 0;
+  int           resume_index = -1;       // codeword at which delivery must go on after a reset
+  int           resumes = 0;
+  int           resumed_delivered = 0;
   int           raw_differences = 0;
   int           raw_erasures = 0;
   int           settled_changes = 0;
@@ -652,6 +683,16 @@ module cfec_tb;
     fail(text);
   endfunction
 
+  // After a mismatch the check goes on behind the delivered codeword if it is one of the list.
+  function automatic void resynchronize();
+    for (int j = 0; j < codeword_total; j++)
+      if (exact_match(1'b0, j)) begin
+        next_index = j;
+        break;
+      end
+    next_index++;
+  endfunction
+
   function automatic void codeword_delivered(bit counted);
     int index;
     int differences;
@@ -687,7 +728,20 @@ module cfec_tb;
       index = next_index;
       if (index < codeword_total)
         match = acceptable(index, differences);
-      if (match == 0 && skip_permits > 0 && $realtime <= skip_permit_until) begin
+      if (match == 0 && resume_index >= 0) begin
+        index = resume_index;
+        resume_index = -1;
+        match = acceptable(index, differences);
+        if (match == 0) begin
+          report_mismatch(index);
+          resynchronize();
+          return;
+        end
+        note($sformatf("delivery goes on at codeword %0d", index));
+        resumes++;
+        resumed_delivered = delivered;
+      end
+      else if (match == 0 && skip_permits > 0 && $realtime <= skip_permit_until) begin
         index = search_from(next_index + 1, differences, match);
         if (index < 0) begin
           report_mismatch(next_index);
@@ -699,12 +753,7 @@ module cfec_tb;
       end
       else if (match == 0) begin
         report_mismatch(next_index);
-        for (int j = 0; j < codeword_total; j++)
-          if (exact_match(1'b0, j)) begin
-            next_index = j;
-            break;
-          end
-        next_index++;
+        resynchronize();
         return;
       end
     end
@@ -1045,13 +1094,23 @@ module cfec_tb;
     core_bank_clear();
   end
 
+  // reset edges of each domain at the last snapshot request
+  int          snapshot_lane_edges [2] = '{0, 0};
+  int          snapshot_core_edges = 0;
+
   // Takes a snapshot and reads every counter. The in-reset flags must equal expected_flags
   // (bit 0 lane 0, bit 1 lane 1, bit 2 core) where mask is set.
   task automatic take_snapshot(input logic [2:0] expected_flags, input logic [2:0] mask);
+    request_snapshot(expected_flags, mask);
+    read_snapshot();
+  endtask
+
+  task automatic request_snapshot(input logic [2:0] expected_flags, input logic [2:0] mask);
     logic [7:0] value;
-    logic [7:0] high;
     int polls;
     ring_write(REG_SNAPSHOT, 8'h01);
+    snapshot_lane_edges = lane_reset_edges;
+    snapshot_core_edges = core_reset_edges;
     polls = 0;
     value = 8'h01;
     while (value[0] && polls < 40) begin
@@ -1065,7 +1124,13 @@ module cfec_tb;
       fail($sformatf("SNAPSHOT in-reset flags %03b, expected %03b", value[3:1], expected_flags));
     if (value[7:4] != 0)
       fail($sformatf("SNAPSHOT reads %02h", value));
+  endtask
 
+  // A bank read after a later reset of its domain holds counts from before that reset, so it is
+  // checked but not added.
+  task automatic read_snapshot();
+    logic [7:0] value;
+    logic [7:0] high;
     for (int i = 0; i < COUNTERS; i++) begin
       ring_read(REG_COUNTERS + 8'(2 * i), value);
       ring_read(REG_COUNTERS + 8'(2 * i + 1), high);
@@ -1080,7 +1145,7 @@ module cfec_tb;
             fail($sformatf("%s reads %0d from a lane in reset", counter_name(4 * n + i),
                            counter_value[4 * n + i]));
         end
-        else
+        else if (lane_reset_edges[n] == snapshot_lane_edges[n])
           lane_bank_sum[n][i] += int'(counter_value[4 * n + i]);
     for (int i = 0; i < 7; i++)
       if (snapshot_flags[3]) begin
@@ -1088,7 +1153,7 @@ module cfec_tb;
           fail($sformatf("%s reads %0d from a core in reset", counter_name(RS_CODEWORDS + i),
                          counter_value[RS_CODEWORDS + i]));
       end
-      else
+      else if (core_reset_edges == snapshot_core_edges)
         core_bank_sum[i] += int'(counter_value[RS_CODEWORDS + i]);
     if (snapshot_flags[3] && core_state != 0)
       fail($sformatf("CORE_STATE reads %02h from a core in reset", core_state));
@@ -1109,6 +1174,9 @@ module cfec_tb;
                        counter_value[i]));
     end
   endtask
+
+  int overflow_low [2] = '{0, 0};
+  int overflow_high [2] = '{0, 0};
 
   // Expected lane counters since the lane's last reset.
   task automatic check_lane_counters(int lane);
@@ -1131,7 +1199,7 @@ module cfec_tb;
     check_count(4 * lane + 0, lane_bank_sum[lane][0], taken_word[lane].size(), taken_word[lane].size());
     check_count(4 * lane + 1, lane_bank_sum[lane][1], erased_low, erased_high);
     check_count(4 * lane + 2, lane_bank_sum[lane][2], corrected, corrected);
-    check_count(4 * lane + 3, lane_bank_sum[lane][3], 0, 0);
+    check_count(4 * lane + 3, lane_bank_sum[lane][3], overflow_low[lane], overflow_high[lane]);
   endtask
 
   function automatic void check_count(int index, int value, int low, int high);
@@ -1419,6 +1487,23 @@ module cfec_tb;
         far_ppm = -200;
         pressure_enabled = 1'b0;
       end
+      "core_reset_flush": begin
+        lane_ppm = '{-50, -50};
+        far_ppm = -50;
+        lane1_delay = 10.0;
+        pressure_enabled = 1'b0;
+        run_case = "workload";
+        final_minimum = 20;
+      end
+      "reset_overlap": begin
+        lane_ppm = '{150, 150};
+        far_ppm = 150;
+        lane1_delay = 10.0;
+        pressure_enabled = 1'b0;
+        run_case = "workload";
+        final_minimum = 20;
+        watchdog_ns = 200000.0;
+      end
       default:
         fail({"unknown test ", test});
     endcase
@@ -1494,6 +1579,233 @@ module cfec_tb;
       fail($sformatf("%0d codewords cut by the core reset, expected the one in progress", cut_codewords));
     if (delivered_after_event < 20)
       fail($sformatf("only %0d codewords after the core reset", delivered_after_event));
+  endtask
+
+  // FLUSH AND REALIGNMENT
+
+  function automatic real flush_end();
+    real last;
+    last = core_left_at;
+    for (int n = 0; n < 2; n++)
+      if (lane_left_at[n] > last)
+        last = lane_left_at[n];
+    return last + real'(FLUSH_CYCLES) * core_period;
+  endfunction
+
+  // Returns ahead ns before lane 0 presents its next marker word, going by the far end's rate.
+  task automatic wait_before_marker(real ahead);
+    int word;
+    real at;
+    word = next_word[0];
+    while (word + 1 < lane_marker_bit[0].size() && !lane_marker_bit[0][word])
+      word++;
+    at = presented_at[0] + real'(word - next_word[0] + 1) * far_period;
+    while (at - ahead < $realtime)
+      at += real'(FRAME_WORDS) * far_period;
+    #(at - ahead - $realtime);
+  endtask
+
+  function automatic void clear_markers();
+    for (int n = 0; n < 2; n++) begin
+      marker_time[n].delete();
+      marker_word[n].delete();
+    end
+  endfunction
+
+  // The frame of the first marker pair taken on both lanes from the given time on, and when the
+  // later word of the pair before it was taken.
+  function automatic int first_pair_after(input real at, output real previous);
+    previous = -1.0;
+    for (int i = 0; i < marker_time[0].size(); i++)
+      for (int j = 0; j < marker_time[1].size(); j++)
+        if (marker_word[1][j] == marker_word[0][i]) begin
+          real early;
+          real late;
+          early = marker_time[0][i] < marker_time[1][j] ? marker_time[0][i] : marker_time[1][j];
+          late = marker_time[0][i] < marker_time[1][j] ? marker_time[1][j] : marker_time[0][i];
+          if (early >= at)
+            return marker_word[0][i] / FRAME_WORDS;
+          previous = late;
+          break;
+        end
+    return -1;
+  endfunction
+
+  // Once the flush has ended and the next marker pair has been taken, delivery must go on at the
+  // first codeword of that pair's frame.
+  task automatic expect_resume(input string label, output int frame);
+    real flush_done;
+    real previous;
+    flush_done = flush_end();
+    while ($realtime < flush_done + real'(FRAME_WORDS + 30) * far_period)
+      @(negedge core_clk);
+    frame = first_pair_after(flush_done, previous);
+    note($sformatf("%s: flush ends at %0.1f ns, the marker pair of frame %0d follows", label, flush_done, frame));
+
+    // a marker taken shortly before the end may still be in the decoder when the flush ends
+    if (previous > flush_done - CHASE_LATENCY)
+      fail($sformatf("bench: %s: marker pair taken %0.1f ns before the flush ends", label,
+                     flush_done - previous));
+    if (frame < 0)
+      fail($sformatf("bench: %s: no marker pair taken after the flush", label));
+    else if (3 * frame + 2 >= codeword_total)
+      fail($sformatf("bench: %s: frame %0d is past the case", label, frame));
+    else
+      resume_index = 3 * frame;
+  endtask
+
+  // Waits for the codeword that expect_resume named and two more. A wrong codeword in its place has
+  // already failed the run.
+  task automatic wait_resumed(input string label, input int frame, input int resumes_before);
+    real deadline;
+    deadline = flush_end() + RESUME_WAIT;
+    while (resume_index >= 0 && $realtime < deadline)
+      @(negedge core_clk);
+    if (resume_index >= 0)
+      fail($sformatf("%s: no codeword delivered within %0.0f ns of the flush", label, RESUME_WAIT));
+    else if (resumes != resumes_before) begin
+      while (delivered < resumed_delivered + 2 && $realtime < deadline)
+        @(negedge core_clk);
+      if (delivered < resumed_delivered + 2)
+        fail($sformatf("%s: delivery stops after codeword %0d", label, 3 * frame));
+    end
+    resume_index = -1;
+  endtask
+
+  // Core reset of 300 cycles at full rate. A marker pair reaches the buffers early in the reset,
+  // the next but one comes during the flush, and the one after that must align.
+  task automatic traffic_core_reset_flush();
+    string label;
+    int frame;
+    int resumes_before;
+    real previous;
+    label = "core reset of 300 cycles";
+    start_traffic();
+    while (delivered < 3)
+      @(negedge core_clk);
+    wait_before_marker(32.0);
+    @(negedge core_clk);
+    clear_markers();
+    core_rst_n = 1'b0;
+    note($sformatf("core reset for %0d cycles", FLUSH_RESET_CYCLES));
+    repeat (FLUSH_RESET_CYCLES)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    while (core_in_reset)
+      @(negedge core_clk);
+    resumes_before = resumes;
+    expect_resume(label, frame);
+    if (first_pair_after(core_entered_at, previous) != frame - 3)
+      fail($sformatf("bench: %s: no marker pair early in the reset", label));
+    wait_resumed(label, frame, resumes_before);
+
+    // The buffers fill during the reset and drop the rest. What they held when it started, the
+    // lane skew and a few words in flight, adds to the count.
+    for (int n = 0; n < 2; n++) begin
+      int words;
+      words = 0;
+      foreach (taken_time[n][i])
+        words += int'(taken_time[n][i] >= core_entered_at && taken_time[n][i] < core_left_at);
+      overflow_low[n] = words - 64 - 2;
+      overflow_high[n] = words - 64 + 16;
+      note($sformatf("lane %0d: %0d words taken during the core reset", n, words));
+    end
+    wait_traffic_end();
+  endtask
+
+  // OVERLAPPING RESETS
+
+  bit snapshot_reading = 1'b0;
+  int overflow_counters [2] = '{LANE0_OVERFLOW, LANE1_OVERFLOW};
+
+  // A 64-cycle lane reset and a 64-cycle core reset that falls offset ns after the lane release.
+  // The marker pair 241 ns after the lane reset arrives during the flush, the next one after it.
+  task automatic overlap_sequence(int lane, real offset);
+    string label;
+    real release_at;
+    real core_at;
+    real previous;
+    int frame;
+    int resumes_before;
+    label = $sformatf("lane %0d, core reset %s%0.1f ns from the release", lane, offset < 0.0 ? "" : "+", offset);
+    wait_before_marker(OVERLAP_MARKER_DELAY);
+    lane_negedge(lane);
+    if (lane == 0)
+      lane0_rst_n = 1'b0;
+    else
+      lane1_rst_n = 1'b0;
+    clear_markers();
+
+    // replay whole frames, so the markers keep their place, when the case would run out
+    if (next_word[0] + OVERLAP_WORDS > lane_hard[0].size())
+      for (int n = 0; n < 2; n++)
+        rewind_words[n] = (next_word[0] / FRAME_WORDS - 1) * FRAME_WORDS;
+
+    fork
+      begin
+        repeat (64)
+          lane_negedge(lane);
+        if (lane == 0)
+          lane0_rst_n = 1'b1;
+        else
+          lane1_rst_n = 1'b1;
+        release_at = $realtime;
+      end
+      begin
+        real phase;
+        #(64.0 * lane_period[lane] + offset);
+        // keep off the core's rising edge, where the reset model would race the design
+        phase = $realtime - core_period / 2.0;
+        phase = phase - core_period * $floor(phase / core_period);
+        if (phase < 0.002 || phase > core_period - 0.002)
+          #0.004;
+        core_rst_n = 1'b0;
+        core_at = $realtime;
+        repeat (64)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    note($sformatf("%s: lane released at %0.3f ns, core reset at %0.3f ns", label, release_at, core_at));
+    while (core_in_reset || lane_in_reset[lane])
+      @(negedge core_clk);
+    resumes_before = resumes;
+    expect_resume(label, frame);
+    if (first_pair_after(core_left_at, previous) != frame - 1)
+      fail($sformatf("bench: %s: no marker pair between the core release and the end of the flush", label));
+    wait_resumed(label, frame, resumes_before);
+
+    // The banks are read while the next sequence runs. A lane reset clears its counters, so the
+    // request must come before it.
+    while (snapshot_reading)
+      @(negedge core_clk);
+    request_snapshot(3'b000, 3'b111);
+    snapshot_reading = 1'b1;
+    fork
+      begin
+        string own_label;
+        own_label = label;
+        read_snapshot();
+        foreach (overflow_counters[i])
+          if (counter_value[overflow_counters[i]] != 0)
+            fail($sformatf("%s: %s reads %0d", own_label, counter_name(overflow_counters[i]),
+                           counter_value[overflow_counters[i]]));
+        snapshot_reading = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic traffic_reset_overlap();
+    start_traffic();
+    while (delivered < 2)
+      @(negedge core_clk);
+    for (int lane = 0; lane < 2; lane++)
+      for (int step = 0; step < OVERLAP_STEPS; step++)
+        overlap_sequence(lane, -6.0 + 0.5 * real'(step));
+    while (snapshot_reading)
+      @(negedge core_clk);
+    wait_traffic_end();
   endtask
 
   task automatic ring_read_at_e3(input logic [7:0] address, input logic [7:0] expected);
@@ -1865,6 +2177,8 @@ module cfec_tb;
         "marker_loss": traffic_marker_loss();
         "margin":      traffic_margin();
         "ring":        traffic_ring();
+        "core_reset_flush": traffic_core_reset_flush();
+        "reset_overlap":    traffic_reset_overlap();
         default: begin
           start_traffic();
           wait_traffic_end();
