@@ -53,15 +53,13 @@
     "plusargs": [
       "+test=workload",
       "+test=limits",
-      "+test=stall",
       "+test=lane0_reset",
       "+test=lane1_reset",
       "+test=core_reset",
-      "+test=core_reset_flush",
-      "+test=reset_overlap",
+      "+test=reset_flush",
       "+test=ring_reset",
       "+test=all_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=search",
+      "+test=search_stall",
       "+test=marker_loss",
       "+test=margin",
       "+test=ring"

@@ -25,9 +25,9 @@ All inputs change on the falling edge of their clock. Resets are asserted
 and released on a falling edge, so ``E1`` is always the next rising edge,
 and the bench keeps a model of each domain's reset synchronizer to know
 from which edge a domain is in reset. The one exception is the core reset of
-``reset_overlap``, which falls at a set offset from a lane release. It is
-moved by 4 ps when it would come within 2 ps of a rising edge of
-``core_clk``.
+each overlap sequence in ``reset_flush``, which falls at a set offset from a
+lane release. It is moved by 4 ps when it would come within 2 ps of a rising
+edge of ``core_clk``.
 
 The output checker works on whole codewords:
 
@@ -40,13 +40,13 @@ The output checker works on whole codewords:
 - A jump forward is allowed only once per lane or core reset and once per
   long stall, and only within 5 us to 8 us of it. It must land on a whole
   codeword of the list. Repeated, corrupted and partial codewords fail.
-- In ``core_reset_flush`` and ``reset_overlap`` the jump after a reset has
-  one allowed target, forward or back. The flush ends 127 core cycles after
-  the last domain has left reset, and delivery must go on at the first
-  codeword of the frame whose marker is the first to be taken on both lanes
-  after that. Both runs place their resets so that no marker is taken in
-  the 60 ns before the end of the flush, where the Chase pipeline could
-  still hold it, and fail if one is.
+- In ``reset_flush`` the jump after each core reset has one allowed target,
+  forward or back. The flush ends 127 core cycles after the last domain has
+  left reset, and delivery must go on at the first codeword of the frame
+  whose marker is the first to be taken on both lanes after that. The run
+  places its resets so that no marker is taken in the 60 ns before the end
+  of the flush, where the Chase pipeline could still hold it, and fails if
+  one is.
 - A codeword without ``out_last`` is allowed only when the core reset cuts
   it.
 - At the end of the streams the last codeword of the list must have been
@@ -84,10 +84,11 @@ checked but not added.
    * - ``LANEn_CORRECTED``
      - from the bench's Chase reference
    * - ``LANEn_OVERFLOW``, ``DROP_FULL``
-     - 0, except ``DROP_FULL`` in ``stall``, which must equal the codewords
-       skipped, and ``LANEn_OVERFLOW`` in ``core_reset_flush``, which must
-       lie between ``w - 66`` and ``w - 48`` for the ``w`` words that the
-       lane took while the core was in reset
+     - 0, except ``DROP_FULL`` in ``search_stall``, which must equal the
+       codewords skipped, and ``LANEn_OVERFLOW`` after the 300-cycle core
+       reset of ``reset_flush``, which must lie between ``w - 66`` and
+       ``w - 48`` for the ``w`` words that the lane took while the core was
+       in reset
    * - ``RS_CODEWORDS``, ``RS_UNCORRECTABLE``
      - counted from the delivered statuses
    * - ``RS_CORRECTED``, ``RS_SYMBOLS``
@@ -172,12 +173,6 @@ Runs
      - lanes at -200 and +200 ppm, lane 1 25 ns late, back-pressure
      - statuses at and beyond the correction limit, codewords with 28 to 30
        corrections that all change a symbol, counters equal to the model's
-   * - ``stall``
-     - traffic
-     - ``out_ready`` low for 300 cycles from the first beat of the sixth
-       codeword
-     - at least one codeword dropped, whole codewords only, ``DROP_FULL``
-       equal to the codewords skipped
    * - ``lane0_reset``, ``lane1_reset``
      - workload
      - that lane reset for 64 of its cycles after six codewords, the lane
@@ -190,29 +185,29 @@ Runs
      - core reset for 64 cycles in the middle of a codeword on the output
      - exactly one cut codeword, one jump, at least 20 codewords after it,
        core counters restart
-   * - ``core_reset_flush``
+   * - ``reset_flush``
      - workload
-     - both lanes and the far end at -50 ppm, so a word in every cycle,
-       lane 1 10 ns late, ``out_ready`` high. Core reset for 300 cycles
-       from about 30 ns before a marker, so that one marker pair is written
-       early in the reset, the next is dropped and the one after comes
-       during the flush
-     - delivery goes on exactly at the frame of the first marker pair after
-       the flush, every codeword after it as the model gives, ``ALIGN_LOSS``
-       and ``DROP_ALIGN`` 0, ``LANEn_OVERFLOW`` in its range
-   * - ``reset_overlap``
-     - workload
-     - both lanes and the far end at +150 ppm, lane 1 10 ns late,
-       ``out_ready`` high. 58 sequences, for lane 0 and then lane 1: a lane
-       reset of 64 cycles, and a core reset of 64 cycles that falls from
-       6 ns before to 8 ns after the lane release in steps of 0.5 ns. A
-       marker pair comes between the core release and the end of the flush.
-       Both streams go back by whole frames when the case would run out
-     - for every sequence, delivery goes on at the frame of the first marker
-       pair after the flush with that frame's three codewords as the model
-       gives, and a snapshot taken then reads 0 for both ``LANEn_OVERFLOW``.
-       At the end, counters as for ``workload`` since the last resets,
-       ``ALIGN_LOSS`` and ``DROP_ALIGN`` 0
+     - both lanes and the far end at +150 ppm, so a word in every cycle,
+       lane 1 10 ns late, ``out_ready`` high. First a core reset of 300
+       cycles from about 30 ns before a marker, so that one marker pair is
+       written early in the reset, the next is dropped and the one after
+       comes during the flush. Then 58 sequences, for lane 0 and then
+       lane 1: a lane reset of 64 cycles, and a core reset of 64 cycles that
+       falls from 6 ns before to 8 ns after the lane release in steps of
+       0.5 ns. A marker pair comes between the core release and the end of
+       the flush. Both streams go back by whole frames when the case would
+       run out
+     - after the long reset, delivery goes on exactly at the frame of the
+       first marker pair after the flush and every later codeword is as the
+       model gives. A snapshot taken then shows ``LANEn_OVERFLOW`` in its
+       range, the other lane counters within the words taken between the
+       request and its acknowledge, and ``ALIGN_LOSS`` and ``DROP_ALIGN``
+       at 0. For every sequence,
+       delivery goes on at the frame of the first marker pair after the
+       flush with that frame's three codewords as the model gives, and a
+       snapshot taken then reads 0 for both ``LANEn_OVERFLOW``. At the end,
+       counters as for ``workload`` since the last resets, ``ALIGN_LOSS``
+       and ``DROP_ALIGN`` 0
    * - ``ring_reset``
      - margin
      - margin 4 and ``CONTROL`` 00 before traffic. A ring reset of 200
@@ -232,12 +227,15 @@ Runs
      - Verilator's random initial values, all four resets low from time 0
        and released after 64 cycles of each clock
      - as ``workload``, counters equal to the model's
-   * - ``search``
+   * - ``search_stall``
      - traffic
      - lane 1 40 ns early, the receiver starting after lane 1's marker and
-       before lane 0's, lane 0's next marker lost
+       before lane 0's, lane 0's next marker lost. ``out_ready`` high
+       except for 300 cycles from the first beat of the sixth codeword
+       delivered
      - the first codeword is that of the third frame seen, so the right
-       markers were paired
+       markers were paired. At least one codeword dropped by the stall,
+       whole codewords only, ``DROP_FULL`` equal to the codewords skipped
    * - ``marker_loss``
      - marker_loss
      - lane 1 loses its marker in frames 1 and 2 and six more times in
@@ -269,10 +267,10 @@ the lanes must keep margin 2, although margin 4 was delivered before. A lane
 that took the held configuration without a capture would decode those words
 at margin 4.
 
-Every run has a watchdog of 60 us of simulated time, ``reset_overlap`` one
-of 200 us. Together the fourteen runs take about 26 s, of which
-``reset_overlap`` takes about 14 s for its 142 us. A missing or short case
-file fails the run.
+Every run has a watchdog of 60 us of simulated time, ``reset_flush`` one of
+200 us. Together the twelve runs take 24 to 33 s, of which ``reset_flush``
+takes 15 to 22 s for its 146 us, depending on the load of the machine. A
+missing or short case file fails the run.
 
 Mutant check
 ------------
@@ -319,10 +317,9 @@ Not covered
   core reset, counter saturation, more than 63 erasures in a codeword and a
   ``CHASE_MARGIN`` write that meets a capture on the lane side at an exact
   phase are not exercised.
-- Outside ``core_reset_flush`` and ``reset_overlap`` the time to realign
-  after a reset is not checked. Any whole number of codewords may be lost,
+- Outside ``reset_flush`` the time to realign after a reset is not checked. Any whole number of codewords may be lost,
   as long as delivery resumes in order.
-- ``reset_overlap`` sweeps the end of a lane reset against the start of a
+- ``reset_flush`` sweeps the end of a lane reset against the start of a
   core reset, one lane at a time and with both resets at their minimum
   length. The start of a lane reset inside a core reset, both lanes reset
   together and longer resets are not swept. The buffer pointers at the

@@ -1096,6 +1096,8 @@ module cfec_tb;
 
   // reset edges of each domain at the last snapshot request
   int          snapshot_lane_edges [2] = '{0, 0};
+  real         snapshot_requested_at = 0.0;  // the banks are captured between these two times
+  real         snapshot_done_at = 0.0;
   int          snapshot_core_edges = 0;
 
   // Takes a snapshot and reads every counter. The in-reset flags must equal expected_flags
@@ -1108,6 +1110,7 @@ module cfec_tb;
   task automatic request_snapshot(input logic [2:0] expected_flags, input logic [2:0] mask);
     logic [7:0] value;
     int polls;
+    snapshot_requested_at = $realtime;
     ring_write(REG_SNAPSHOT, 8'h01);
     snapshot_lane_edges = lane_reset_edges;
     snapshot_core_edges = core_reset_edges;
@@ -1119,6 +1122,7 @@ module cfec_tb;
     end
     if (value[0])
       fail("SNAPSHOT stays busy");
+    snapshot_done_at = $realtime;
     snapshot_flags = value[3:0];
     if ((value[3:1] & mask) !== (expected_flags & mask))
       fail($sformatf("SNAPSHOT in-reset flags %03b, expected %03b", value[3:1], expected_flags));
@@ -1175,9 +1179,6 @@ module cfec_tb;
     end
   endtask
 
-  int overflow_low [2] = '{0, 0};
-  int overflow_high [2] = '{0, 0};
-
   // Expected lane counters since the lane's last reset.
   task automatic check_lane_counters(int lane);
     int erased_low;
@@ -1199,7 +1200,7 @@ module cfec_tb;
     check_count(4 * lane + 0, lane_bank_sum[lane][0], taken_word[lane].size(), taken_word[lane].size());
     check_count(4 * lane + 1, lane_bank_sum[lane][1], erased_low, erased_high);
     check_count(4 * lane + 2, lane_bank_sum[lane][2], corrected, corrected);
-    check_count(4 * lane + 3, lane_bank_sum[lane][3], overflow_low[lane], overflow_high[lane]);
+    check_count(4 * lane + 3, lane_bank_sum[lane][3], 0, 0);
   endtask
 
   function automatic void check_count(int index, int value, int low, int high);
@@ -1417,13 +1418,6 @@ module cfec_tb;
         final_minimum = 30;
         final_uninterrupted = 1'b1;
       end
-      "stall": begin
-        lane_ppm = '{0, 100};
-        pressure_enabled = 1'b0;
-        duty_checked = 1'b0;
-        run_case = "traffic";
-        final_minimum = 20;
-      end
       "lane0_reset", "lane1_reset": begin
         // the reset lane at the far end's rate presents a word in every cycle, E3 included
         if (test == "lane0_reset") begin
@@ -1461,9 +1455,11 @@ module cfec_tb;
         final_minimum = 30;
         final_uninterrupted = 1'b1;
       end
-      "search": begin
+      "search_stall": begin
         lane_ppm = '{0, 200};
         lane1_delay = -40.0;
+        pressure_enabled = 1'b0;
+        duty_checked = 1'b0;
         run_case = "traffic";
         final_minimum = 20;
       end
@@ -1487,15 +1483,7 @@ module cfec_tb;
         far_ppm = -200;
         pressure_enabled = 1'b0;
       end
-      "core_reset_flush": begin
-        lane_ppm = '{-50, -50};
-        far_ppm = -50;
-        lane1_delay = 10.0;
-        pressure_enabled = 1'b0;
-        run_case = "workload";
-        final_minimum = 20;
-      end
-      "reset_overlap": begin
+      "reset_flush": begin
         lane_ppm = '{150, 150};
         far_ppm = 150;
         lane1_delay = 10.0;
@@ -1537,18 +1525,6 @@ module cfec_tb;
     end
     else
       fail("measured window not delivered");
-  endtask
-
-  task automatic traffic_stall();
-    start_traffic();
-    while (delivered < 5)
-      @(negedge core_clk);
-    stall_armed = 1'b1;
-    wait_traffic_end();
-    if (stall_armed)
-      fail("stall never started");
-    if (skipped == 0)
-      fail("a 300 cycle stall dropped no codeword");
   endtask
 
   task automatic traffic_lane_reset(int lane);
@@ -1672,17 +1648,16 @@ module cfec_tb;
     resume_index = -1;
   endtask
 
+  int overflow_counters [2] = '{LANE0_OVERFLOW, LANE1_OVERFLOW};
+
   // Core reset of 300 cycles at full rate. A marker pair reaches the buffers early in the reset,
   // the next but one comes during the flush, and the one after that must align.
-  task automatic traffic_core_reset_flush();
+  task automatic flush_after_core_reset();
     string label;
     int frame;
     int resumes_before;
     real previous;
     label = "core reset of 300 cycles";
-    start_traffic();
-    while (delivered < 3)
-      @(negedge core_clk);
     wait_before_marker(32.0);
     @(negedge core_clk);
     clear_markers();
@@ -1700,23 +1675,53 @@ module cfec_tb;
     wait_resumed(label, frame, resumes_before);
 
     // The buffers fill during the reset and drop the rest. What they held when it started, the
-    // lane skew and a few words in flight, adds to the count.
+    // lane skew and a few words in flight, adds to the count. The lanes are reset later in the
+    // run, so their counters are read here, and this first snapshot covers the run so far.
+    take_snapshot(3'b000, 3'b111);
     for (int n = 0; n < 2; n++) begin
       int words;
       words = 0;
       foreach (taken_time[n][i])
         words += int'(taken_time[n][i] >= core_entered_at && taken_time[n][i] < core_left_at);
-      overflow_low[n] = words - 64 - 2;
-      overflow_high[n] = words - 64 + 16;
       note($sformatf("lane %0d: %0d words taken during the core reset", n, words));
+      check_count(overflow_counters[n], counter_value[overflow_counters[n]], words - 64 - 2,
+                  words - 64 + 16);
     end
-    wait_traffic_end();
+    check_count(DROP_ALIGN, counter_value[DROP_ALIGN], 0, 0);
+    check_count(ALIGN_LOSS, counter_value[ALIGN_LOSS], 0, 0);
+
+    // the other lane counters, for the words taken before the request and before its acknowledge
+    for (int n = 0; n < 2; n++) begin
+      int words [2];
+      int erased [2];
+      int corrected [2];
+      words = '{0, 0};
+      erased = '{0, 0};
+      corrected = '{0, 0};
+      for (int i = 0; i < taken_word[n].size() && taken_time[n][i] < snapshot_done_at; i++) begin
+        int gap;
+        int low;
+        int high;
+        bit early;
+        early = taken_time[n][i] < snapshot_requested_at;
+        gap = lane_gap[n][taken_word[n][i]];
+        margin_range(n, taken_time[n][i], low, high);
+        words[0] += int'(early);
+        words[1]++;
+        erased[0] += int'(early && gap <= low);
+        erased[1] += int'(gap <= high);
+        corrected[0] += int'(early && lane_corrected[n][taken_word[n][i]]);
+        corrected[1] += int'(lane_corrected[n][taken_word[n][i]]);
+      end
+      check_count(4 * n + 0, counter_value[4 * n + 0], words[0], words[1]);
+      check_count(4 * n + 1, counter_value[4 * n + 1], erased[0], erased[1]);
+      check_count(4 * n + 2, counter_value[4 * n + 2], corrected[0], corrected[1]);
+    end
   endtask
 
   // OVERLAPPING RESETS
 
   bit snapshot_reading = 1'b0;
-  int overflow_counters [2] = '{LANE0_OVERFLOW, LANE1_OVERFLOW};
 
   // A 64-cycle lane reset and a 64-cycle core reset that falls offset ns after the lane release.
   // The marker pair 241 ns after the lane reset arrives during the flush, the next one after it.
@@ -1796,10 +1801,12 @@ module cfec_tb;
     join_none
   endtask
 
-  task automatic traffic_reset_overlap();
+  // The long core reset first, then the overlap sweep on lane 0 and on lane 1.
+  task automatic traffic_reset_flush();
     start_traffic();
-    while (delivered < 2)
+    while (delivered < 3)
       @(negedge core_clk);
+    flush_after_core_reset();
     for (int lane = 0; lane < 2; lane++)
       for (int step = 0; step < OVERLAP_STEPS; step++)
         overlap_sequence(lane, -6.0 + 0.5 * real'(step));
@@ -1895,8 +1902,9 @@ module cfec_tb;
   endtask
 
   // Lane 1 leads, and the receiver starts after lane 1's marker but before lane 0's, so the first
-  // lane 0 marker has no partner. Lane 0 then loses the marker of the next frame as well.
-  task automatic traffic_search();
+  // lane 0 marker has no partner. Lane 0 then loses the marker of the next frame as well. Once five
+  // codewords are delivered, out_ready goes low for 300 cycles.
+  task automatic traffic_search_stall();
     int marker;
     marker = -1;
     for (int i = 0; i < lane_marker_bit[1].size() && marker < 0; i++)
@@ -1911,9 +1919,16 @@ module cfec_tb;
     start_index = '{marker - 15, marker + 3};
     suppress_marker[0] = marker + FRAME_WORDS;
     start_traffic();
+    while (delivered < 5)
+      @(negedge core_clk);
+    stall_armed = 1'b1;
     wait_traffic_end();
     if (first_index != 3 * (marker / FRAME_WORDS + 2))
       fail($sformatf("first codeword delivered is %0d, the lanes paired the wrong markers", first_index));
+    if (stall_armed)
+      fail("stall never started");
+    if (skipped == 0)
+      fail("a 300 cycle stall dropped no codeword");
   endtask
 
   // The model's list leaves out the codewords that the losses cost, so no skip is allowed.
@@ -2167,26 +2182,24 @@ module cfec_tb;
       if (run_case != "")
         configure(case_params[3], control_override >= 0 ? control_override : case_params[4], margin_twice);
       case (test)
-        "workload":    traffic_workload();
-        "stall":       traffic_stall();
-        "lane0_reset": traffic_lane_reset(0);
-        "lane1_reset": traffic_lane_reset(1);
-        "core_reset":  traffic_core_reset();
-        "ring_reset":  traffic_ring_reset();
-        "search":      traffic_search();
-        "marker_loss": traffic_marker_loss();
-        "margin":      traffic_margin();
-        "ring":        traffic_ring();
-        "core_reset_flush": traffic_core_reset_flush();
-        "reset_overlap":    traffic_reset_overlap();
+        "workload":     traffic_workload();
+        "lane0_reset":  traffic_lane_reset(0);
+        "lane1_reset":  traffic_lane_reset(1);
+        "core_reset":   traffic_core_reset();
+        "reset_flush":  traffic_reset_flush();
+        "ring_reset":   traffic_ring_reset();
+        "search_stall": traffic_search_stall();
+        "marker_loss":  traffic_marker_loss();
+        "margin":       traffic_margin();
+        "ring":         traffic_ring();
         default: begin
           start_traffic();
           wait_traffic_end();
         end
       endcase
       if (run_case != "")
-        final_checks(test == "stall" ? skipped : 0, final_align[0], final_align[1], final_loss[0],
-                     final_loss[1], final_minimum, final_uninterrupted);
+        final_checks(test == "search_stall" ? skipped : 0, final_align[0], final_align[1],
+                     final_loss[0], final_loss[1], final_minimum, final_uninterrupted);
     end
     finish_run();
   end
