@@ -73,7 +73,7 @@ bench check runs them all. A row whose run failed stays open.
      - serious
      - A marker pairs only within 24 words of the other lane, otherwise it
        is dropped and the search goes on.
-     - ``test=search``, ``test=marker_loss``
+     - ``test=search_stall``, ``test=marker_loss``
    * - 5
      - ``2e + f = 31`` reported as corrected: with ``f = 29`` and ``e = 1``
        the locator has degree 30, its extra root falls inside the code with
@@ -192,7 +192,7 @@ bench check runs them all. A row whose run failed stays open.
      - Every stage after the syndromes stalls while the next stage's
        storage is full, and the stages hold as many codewords as the five
        slots, so an admitted codeword is always delivered correctly.
-     - ``test=stall``
+     - ``test=search_stall``
    * - 18
      - A ring reset changes the configuration bus while a lane captures it:
        bits move between 5.0 and 5.8 ns while the lane's capture edge falls

@@ -311,7 +311,7 @@ limits
 
 traffic
   Light errors (8% flips, 1% ambiguous, 1% wrong), at most ``2e + f = 20``
-  in any codeword, for the reset, stall and ring runs.
+  in any codeword, for the runs ``all_resets`` and ``search_stall``.
 
 margin
   3% of the groups are gap groups, half with the sent codeword as best. The
