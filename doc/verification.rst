@@ -317,13 +317,18 @@ Not covered
   core reset, counter saturation, more than 63 erasures in a codeword and a
   ``CHASE_MARGIN`` write that meets a capture on the lane side at an exact
   phase are not exercised.
-- Outside ``reset_flush`` the time to realign after a reset is not checked. Any whole number of codewords may be lost,
-  as long as delivery resumes in order.
+- Outside ``reset_flush`` the time to realign after a reset is not
+  checked. Any whole number of codewords may be lost, as long as delivery
+  resumes in order.
 - ``reset_flush`` sweeps the end of a lane reset against the start of a
   core reset, one lane at a time and with both resets at their minimum
   length. The start of a lane reset inside a core reset, both lanes reset
   together and longer resets are not swept. The buffer pointers at the
-  overlap follow from the traffic and are not chosen.
+  overlap follow from the traffic and are not chosen. On a design that
+  clears one pointer alone, the sweep failed through overflow counts and
+  late realignment, and no wrong codeword came out. Every sequence after
+  the first restarts on the same frame, so the sequences see the same
+  data.
 - A lane reset is checked at ``E3`` of its release only. Words presented at
   ``E1`` and ``E2`` of an assertion are not observable from the ports.
 - Scan mode and ``scan_out`` are not exercised.
