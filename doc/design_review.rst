@@ -10,8 +10,10 @@ the specification's budgets. Each
 row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. A run named ``test=...`` is a
 run of the top-level testbench. Every testbench run named here passed in
-the sign-off of runs r16 (Release 1.0), r18 (Release 1.1) and r20, whose
-bench check runs them all. A row whose run failed stays open.
+sign-off's bench check on the RTL of commit 8a37662 with the bench of
+commit e8fd2bc. The runs that existed before then also passed in the
+sign-off of runs r16 (Release 1.0), r18 (Release 1.1) and r20, on the
+earlier RTL. A row whose run failed stays open.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ bench check runs them all. A row whose run failed stays open.
        the core flushes by stepping the read pointer up to the
        synchronized write pointer.
      - ``test=lane0_reset``, ``test=lane1_reset``, ``test=core_reset``,
-       ``test=core_reset_flush``, ``test=reset_overlap``, the buffer unit
+       ``test=reset_flush``, the buffer unit
        bench's ``resets`` and ``mixed``, Gray-step assertions in the
        elastic buffer
    * - 3

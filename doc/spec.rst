@@ -940,8 +940,11 @@ planned size, as a ceiling.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c4c7cd1, the last change to ``rtl/``. The
-changes that the runs called for came before it: the ``out_ready`` skid
+The RTL was frozen at commit c4c7cd1, and commit 8a37662 is the last change
+to ``rtl/``. It mends the elastic buffers' resets (every lane reset clears
+both pointers) and the flush after a core reset, which a fault report on
+resets under traffic called for. The changes that the runs called for came
+before the freeze: the ``out_ready`` skid
 register in the codeword buffer (commit 95171f1), after the worst placed
 path of run r03 ran from ``out_ready`` through the buffer's correction
 control, and a declaration moved ahead of its first use, which synthesis
@@ -951,8 +954,9 @@ naming of registers in synthesis, which the flow addresses. The worst
 setup path of run r07 (-31.3 ps at sign-off, in the key equation) ended at
 +10.3 ps on the ECO's own extraction, so it was closed in the ECO: in run
 r08, with the same RTL, sign-off's worst functional setup slack was
-+0.3 ps and its register comparison with the RTL passed. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, named in its commit message.
++0.3 ps and its register comparison with the RTL passed. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 
 Internal interfaces
