@@ -872,12 +872,16 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   the margin with 147 buffers before routing. It writes ``6_2_eco.odb``.
   In run r09 its design-rule repair stopped on RSZ-0074 (a net whose global
   route reached one of its four pins), so this round repairs hold only.
-  Its margin is 25 ps (``ECO_SHIFT_HOLD_MARGIN``). In run r20 it closed at
-  +10.00 ps with 10 ps, and sign-off read -4.4 ps at FF on one lane input
-  path in shift mode: 10.7 ps went to the round's own legalization and
-  rerouting, and 3.9 ps to the port budget's reference register, which the
-  round's session picks with both corners loaded (174.7 ps of arrival at
-  FF against 170.8 in sign-off's FF session).
+  In run r20 it closed at +10.00 ps, and sign-off read -4.4 ps at FF on one
+  lane input path in shift mode: 10.7 ps went to the round's own
+  legalization and rerouting, and 3.9 ps to the port budget's reference
+  register, which the round's session picks with both corners loaded
+  (174.7 ps of arrival at FF against 170.8 in sign-off's FF session). A
+  margin of 25 ps for this round alone (run r21) found 14,565 endpoints
+  under it in a design of 15,107 registers, against 108 repairs at 10 ps
+  in r20, and its repair had not ended after 18 minutes; the endpoints
+  were not sorted by kind. The round keeps 10 ps, and the miss needs a
+  repair aimed at the port paths.
 - ``6_2_eco.odb`` is extracted again (``6_2_eco.spef``), and the rules round
   (``ECO_MODE=rules``) splits the data nets still over 280 ps on that
   extraction, repairs the design rules with the 10% slew margin, then

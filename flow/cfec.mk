@@ -177,12 +177,6 @@ SCAN_CLOCK_PAD_DELAY = 16
 # first pass of this netlist inserted 16,870 hold buffers.
 HOLD_MARGIN   = 5
 ECO_HOLD_MARGIN = 10
-# The shift round repairs before its own legalization and rerouting, and its
-# SDC takes the ports' reference register with both corners loaded. In run
-# r20 its closing +10.00 ps became -4.4 ps at sign-off's FF corner on one
-# scan-mode input path (10.7 ps lost to the round's routing, 3.9 ps to the
-# reference register), so the round aims 25 ps.
-ECO_SHIFT_HOLD_MARGIN = 25
 
 # ROUTING
 

@@ -81,10 +81,8 @@ if {$mode eq "func"} {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
 }
-if {$mode eq "func"} {
+if {$mode ne "rules"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-} elseif {$mode eq "shift"} {
-  repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
 }
 
 # Hold buffers load nets that repair_design has already passed, and routing
