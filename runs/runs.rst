@@ -317,3 +317,14 @@ in the record.
      - 135,144
      - 18,029
      - ``r20_clean_run.rst``
+   * - r21
+     - ea6c15a (clean checkout, 12 threads; the RTL of 8a37662 with the mended resets); stopped in the ECO
+     - ECO: functional round done (+20.14 setup, +10.01 hold in its view); stopped in the shift round's hold repair at 25 ps
+     - -63.12 (global route estimates)
+     - -5,716.6
+     - -16.06 (global route estimates)
+     - 0
+     - 0 (router)
+     - 135,327
+     - 18,068
+     - ``r21_clean_run.rst``

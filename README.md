@@ -83,6 +83,25 @@ At FF every skew is within 80 ps (core_clk and scan_clk 69.5). Release
 `runs/r16_release_run.rst`, and its views remain listed in the integration
 notes.
 
+Release 1.1 has the RTL of c4c7cd1, which carries two faults in the
+crossing from the lanes into the core, mended on main by commit 8a37662
+(section RTL freeze):
+
+- A core reset alone is followed by no flush, so words written before and
+  during the reset reach the deskew, which can align on them. Codewords
+  then come out wrong or a frame late, and `ALIGN_LOSS` counts a loss.
+- A core reset that starts within a few ns of a lane reset's release can
+  clear one pointer of that lane's buffer and not the other. The core
+  then sees up to 127 words in the 64-word buffer, `OVERFLOW` counts
+  words on a buffer that is not full, and replayed words are decoded.
+
+Read from the RTL of c4c7cd1 and not simulated on it: a reset of both
+lanes after every core reset, starting at least 20 ns after the core's
+release, makes the old design flush, and keeping every edge of a core
+reset at least 20 ns away from every edge of a lane reset avoids the
+one-sided clear. The mended RTL has no finished layout yet (section
+Status), so Release 1.1 remains the release.
+
 ## Targets
 
 The figures come from run r18, the run of Release 1.1, on its database
@@ -117,7 +136,30 @@ Release 1.1 (above, run r18 at commit 60d154f) is the released design, and
 it is not signed off: sign-off passes from a clean checkout with
 `--release`, and every own script passes except `clock_tree`. The Targets
 table gives its figures. Its hand-off views and layout picture are not
-made (section Release 1.1).
+made (section Release 1.1), and its RTL has the two reset faults listed
+there.
+
+Main carries the mended RTL of commit 8a37662 and a bench of twelve runs
+with two new ones, `reset_flush` (a 300-cycle core reset under full-rate
+traffic, then a core reset started from 6 ns before to 8 ns after a lane
+reset's release, in 0.5 ns steps on both lanes) and `search_stall`, which
+merges the former `search` and `stall`. On that RTL, at commit 816492a,
+sign-off's `design`, `bench`, `coverage` and `mutants` checks pass (lines
+99.8%, branches 99.1%, mutants 29 of 30 and 20 of 20 in control logic),
+as do the unit benches and sign-off's `crossings` check on the synthesized
+netlist. `reset_flush` fails on the RTL of Release 1.1. The flow on main
+is r20's.
+
+The mended RTL has no finished layout. Run r21, the flow from a clean
+checkout of commit ea6c15a (`runs/r21_clean_run.rst`), was stopped in the
+ECO: every stage took two to four times as long as in r20 on this
+machine, so the run with its sign-off would have taken well over six
+hours, and its databases were not kept. Its functional round closed at
++20.14 ps of setup and +10.01 ps of hold in its own view (r20: +20.73 and
++10.00). Its shift round, which tried a hold margin of 25 ps, found 14,565
+endpoints under it and was stopped in its repair, and the flow on main
+went back to 10 ps. The layout of the mended RTL, its sign-off and the
+views of a release that carries it are open.
 
 Closed since run r10 (records r11 to r18 in `runs/`): setup and hold in
 both modes at every corner, signal slew, port registers against the
@@ -178,14 +220,24 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
 - r20's sign-off: one shift-mode hold endpoint at FF (-4.4 ps) and the
   record; and ring_clk's placement, which keeps r20 behind r18.
 - The views and picture of Release 1.1, which need a rebuild of 60d154f.
+- The layout and sign-off of the mended RTL (commit 8a37662), and a
+  release that carries it; until then Release 1.1 has the reset faults
+  listed in its section.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit c4c7cd1, the last change to `rtl/`
-(`doc/spec.rst`, section RTL freeze). A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit c4c7cd1, the RTL of Release 1.1. Commit
+8a37662 changed `rtl/` after the freeze, for a fault report on resets
+under traffic: every lane reset now clears both pointers of its elastic
+buffer, and the core flushes both buffers after its own reset
+(specification, sections Deskew, Crossings and RTL freeze). It is the last
+change to `rtl/`, and the RTL on main is frozen there. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in
+its commit. No ECO script or metal patch exists for an earlier layout, so
+none stays behind for the mended RTL; the flow's ECO rounds are stages of
+`make`.
 
 ## Layout of the repository
 
