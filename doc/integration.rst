@@ -732,6 +732,15 @@ hours. Until then the views below, of Release 1.0, are the last views
 made; they differ from Release 1.1 in the clock trees, the ECO's buffers,
 the routing and so the timing, with the same ports, pins, outline and SDCs.
 
+The RTL of Release 1.1 does not flush the elastic buffers after a core
+reset alone, and a core reset that starts within a few ns of a lane
+reset's release can clear one pointer of that lane's buffer alone. These
+notes describe the mended RTL of commit 8a37662, which has no finished
+layout yet. With Release 1.1, reset both lanes after every core reset and
+keep every edge of a core reset at least 20 ns from every edge of a lane
+reset (the README's section Release 1.1, where this is read from the RTL
+and not simulated).
+
 Release 1.0 is the design of run r16, commit 416ba79 (RTL of c4c7cd1), from
 a clean checkout with ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``.
 Sign-off passed with the release bars, but the clock trees miss the
