@@ -24,7 +24,7 @@ export PLACE_DENSITY SETUP_MARGIN TNS_PERCENT LANE_CLOCK_SPAN
 export SCAN_CHAINS SCAN_BUFFER
 export CORNERS CLOCK_VT CLOCK_LEF SLOW_LIBS FAST_LIBS SDC_SHIFT CLOCK_LAYERS CLOCK_WIRE_RC CLOCK_LEAF_RC CLOCK_TRUNK_RC CLOCK_RIB_RC CLOCK_FISHBONE CLOCK_RIB_REACH CLOCK_HALF_REACH CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CLOCK_GATE_SIZE CLOCK_GATE_DIAMETER CLOCK_GATE_CELL HTREE_LEVELS HTREE_BUFFER CLOCK_RUN_STEP CLOCK_LEAF_SIZE CLOCK_LEAF_DIAMETER CLOCK_LEAF_BUFFER CLOCK_WIRE_LENGTH CLOCK_SLEW_TARGET CLOCK_SLEW_GROUP CLOCK_NDR_LAYERS CLOCK_NDR_SPACING CLOCK_BALANCE_DOMAINS CLOCK_BALANCE_TOLERANCE CLOCK_PAD_CELL CLOCK_PAD_DELAY MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_DELAY SCAN_CLOCK_BUFFER SCAN_CLOCK_STEP SCAN_CLOCK_PAD SCAN_CLOCK_PAD_DELAY HOLD_MARGIN
-export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_FINAL_BUFFER FILL_CELLS
+export ROUTE_ADJUSTMENT LAYER_ADJUSTMENTS ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_FINAL_BUFFER ECO_LAST_HOLD_MARGIN ECO_LAST_HOLD_LIMIT FILL_CELLS
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -38,6 +38,7 @@ CTS_SETTINGS       = CORNERS CLOCK_VT CLOCK_GATE_SIZE CLOCK_GATE_DIAMETER CLOCK_
 ROUTE_SETTINGS     = LAYER_ADJUSTMENTS ROUTE_ITERATIONS CLOCK_NDR_LAYERS CLOCK_NDR_SPACING
 ECO_SETTINGS       = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_DATA_SLEW ECO_DATA_GROUP ECO_DATA_BUFFER TNS_PERCENT
 ECO_TIMING_SETTINGS = ECO_TIMING_MARGIN ECO_FINAL_SLEW ECO_FINAL_BUFFER ECO_DATA_GROUP
+ECO_HOLD_SETTINGS  = ECO_LAST_HOLD_MARGIN ECO_LAST_HOLD_LIMIT ROUTE_ITERATIONS
 FINAL_SETTINGS     = FILL_CELLS
 
 .PHONY: synth floorplan place scan cts route eco final picture views signoff check-floorplan early ci-flow ci-signoff four-state cell-mix tcl clock-rc clock-compare hold-trace
@@ -48,7 +49,7 @@ place: $(BUILD)/3_place.odb
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/6_4_eco.odb
+eco: $(BUILD)/6_5_eco.odb
 final: $(BUILD)/final.gds
 
 # CHECKSUMS
@@ -88,8 +89,11 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.odb FORCE
 $(BUILD)/eco_timing.sum: $(BUILD)/6_eco.odb FORCE
 	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/extract.tcl flow/eco_timing.tcl flow/clock_slew.tcl; $(call settings,$(ECO_TIMING_SETTINGS)))
 
-$(BUILD)/final.sum: $(BUILD)/6_4_eco.odb FORCE
-	$(call checksum, cat $(BUILD)/eco_timing.sum; sha256sum flow/final.tcl flow/stream.py; $(call settings,$(FINAL_SETTINGS)))
+$(BUILD)/eco_hold.sum: $(BUILD)/6_4_eco.odb FORCE
+	$(call checksum, cat $(BUILD)/eco_timing.sum; sha256sum flow/extract.tcl flow/eco_hold.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT); $(call settings,$(ECO_HOLD_SETTINGS)))
+
+$(BUILD)/final.sum: $(BUILD)/6_5_eco.odb FORCE
+	$(call checksum, cat $(BUILD)/eco_hold.sum; sha256sum flow/final.tcl flow/stream.py; $(call settings,$(FINAL_SETTINGS)))
 
 FORCE:
 
@@ -178,8 +182,26 @@ $(BUILD)/6_4_eco.odb: $(BUILD)/eco_timing.sum | $(BUILD)/6_eco.odb $(CORNER_LIBS
 	  $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/6_4_eco_timing.log 2>&1 || { tail -20 $(LOGS)/6_4_eco_timing.log; exit 1; }
 	mv $@.tmp $@
 
+# The last violations, as sign-off times them (flow/eco_hold.tcl): hold at
+# the fast corner alone, in shift mode and then in functional mode, each on
+# the extraction of the database before it. A round that finds nothing under
+# its margin copies the database unchanged.
+$(BUILD)/6_5_eco.odb: $(BUILD)/eco_hold.sum | $(BUILD)/6_4_eco.odb $(CORNER_LIBS)
+	EXTRACT_INPUT=$(BUILD)/6_4_eco.odb STAGE_OUTPUT=$(BUILD)/6_4_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_4_extract.log 2>&1 || { tail -20 $(LOGS)/6_4_extract.log; exit 1; }
+	mv $(BUILD)/6_4_eco.spef.tmp $(BUILD)/6_4_eco.spef
+	CORNERS=fast ECO_MODE=shift ECO_INPUT=$(BUILD)/6_4_eco.odb ECO_SPEF=$(BUILD)/6_4_eco.spef STAGE_OUTPUT=$(BUILD)/6_5_1_eco.odb.tmp \
+	  $(OPENROAD) flow/eco_hold.tcl > $(LOGS)/6_5_1_eco_hold_shift.log 2>&1 || { tail -20 $(LOGS)/6_5_1_eco_hold_shift.log; exit 1; }
+	mv $(BUILD)/6_5_1_eco.odb.tmp $(BUILD)/6_5_1_eco.odb
+	if cmp -s $(BUILD)/6_4_eco.odb $(BUILD)/6_5_1_eco.odb; then cp $(BUILD)/6_4_eco.spef $(BUILD)/6_5_1_eco.spef; else \
+	  EXTRACT_INPUT=$(BUILD)/6_5_1_eco.odb STAGE_OUTPUT=$(BUILD)/6_5_1_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_5_1_extract.log 2>&1 || { tail -20 $(LOGS)/6_5_1_extract.log; exit 1; }; \
+	  mv $(BUILD)/6_5_1_eco.spef.tmp $(BUILD)/6_5_1_eco.spef; fi
+	CORNERS=fast ECO_MODE=func ECO_INPUT=$(BUILD)/6_5_1_eco.odb ECO_SPEF=$(BUILD)/6_5_1_eco.spef STAGE_OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/eco_hold.tcl > $(LOGS)/6_5_2_eco_hold_func.log 2>&1 || { tail -20 $(LOGS)/6_5_2_eco_hold_func.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "^eco_hold:" $(LOGS)/6_5_1_eco_hold_shift.log $(LOGS)/6_5_2_eco_hold_func.log
+
 # The database and DEF are written before any extraction, which would drop the router's patches.
-$(BUILD)/final.gds: $(BUILD)/final.sum | $(BUILD)/6_4_eco.odb
+$(BUILD)/final.gds: $(BUILD)/final.sum | $(BUILD)/6_5_eco.odb
 	STAGE_OUTPUT=$(BUILD)/final.odb.tmp $(OPENROAD) flow/final.tcl > $(LOGS)/7_final.log 2>&1 || { tail -20 $(LOGS)/7_final.log; exit 1; }
 	mv $(BUILD)/final.def.tmp $(BUILD)/final.def
 	mv $(BUILD)/final.v.tmp $(BUILD)/final.v

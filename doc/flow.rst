@@ -36,8 +36,8 @@ Stages
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``
    * - ``make eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``
-     - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_2_eco.odb``, ``6_2_eco.spef``, ``6_eco.odb``, ``6_eco.spef``, ``6_4_eco.odb``
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_hold.tcl`` (two rounds)
+     - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_2_eco.odb``, ``6_2_eco.spef``, ``6_eco.odb``, ``6_eco.spef``, ``6_4_eco.odb``, ``6_4_eco.spef``, ``6_5_1_eco.odb``, ``6_5_1_eco.spef``, ``6_5_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``, ``flow/stream.py``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
@@ -944,6 +944,27 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   the detailed router as the ECO rounds do, and fails if any net is left
   without wires or a new cell has a pin without an access point.
 
+- ``6_4_eco.odb`` is extracted (``6_4_eco.spef``), and a stage of its own
+  (``flow/eco_hold.tcl``, with its own checksum) repairs the last hold
+  misses as sign-off times them: each mode with the fast corner alone, first
+  shift on ``6_4_eco.odb``, then functional on the shift round's result
+  (``6_5_1_eco.odb``, extracted again if it changed), writing
+  ``6_5_eco.odb``. Every round before it times both corners in one session,
+  where a port's budget refers to the register at its clock's mean over both
+  corners; sign-off loads one corner and takes that corner's register. In
+  run r20 the shift round closed at +10.00 ps of hold, its own legalization
+  and rerouting took 10.7 ps of that and the other reference register
+  3.9 ps, and sign-off read -4.4 ps at FF on one scan-mode input path
+  (``lane0_rel[373]`` into lane 0's front end), which no later round timed.
+  A round repairs only endpoints under 5 ps (``ECO_LAST_HOLD_MARGIN``), with
+  ``repair_timing -hold``, legalizes the new buffers with every other cell
+  locked and reroutes the changed nets as the ECO rounds do. A round that
+  finds nothing under its margin copies its database unchanged, and more
+  than 200 new buffers (``ECO_LAST_HOLD_LIMIT``) stop the stage, since a
+  repair of that size belongs before the last routing. The rounds time no
+  setup: a hold buffer in shift mode can lengthen a functional path, which
+  sign-off's setup check then reads.
+
 Clock-path slew. Up to run r16 the tree stage judged its nets with the
 placement estimate of M5 wire, and on run r09's sign-off extraction 149
 clock pins of core_clk's tree read more than the SDCs' 65 ps at SS, up to
@@ -994,7 +1015,7 @@ has one; the round fails if four rounds of moves leave one. Each net whose
 pins changed or moved then loses its detailed wires, and global and
 detailed routing run again on those nets.
 
-``flow/final.tcl`` reads ``6_4_eco.odb`` and fills every gap in every row with ``FILLER`` and
+``flow/final.tcl`` reads ``6_5_eco.odb`` and fills every gap in every row with ``FILLER`` and
 ``FILLERxp5`` of each flavour in use (LVT, RVT and SLVT: the placer fills next
 to each cell with the fill of its flavour), keeps the taps, connects the new cells to the supplies
 renames any net that shares an instance's name (Verilog gives both one

@@ -215,6 +215,11 @@ ECO_FINAL_SLEW = 300
 # 339.5 ps at sign-off; on that extraction a BUFx6f read 240 ps, a BUFx12f
 # 147 ps and a BUFx16f 126 ps.
 ECO_FINAL_BUFFER = BUFx12f_ASAP7_75t_R
+# Hold margin (ps) of the last stage (flow/eco_hold.tcl), which times each
+# mode at the fast corner alone, as sign-off does, on the extraction of the
+# routed database; and the most buffers that it may add.
+ECO_LAST_HOLD_MARGIN = 5
+ECO_LAST_HOLD_LIMIT = 200
 
 # FINISHING
 

@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/6_4_eco.odb
+read_db $::env(BUILD)/6_5_eco.odb
 
 # FILL
 

@@ -23,6 +23,8 @@ stages = [
     ("6_2_eco", "ECO shift round"),
     ("6_eco", "ECO rules round"),
     ("6_4_eco", "last stage"),
+    ("6_5_1_eco", "hold at FF, shift"),
+    ("6_5_eco", "hold at FF, functional"),
 ]
 hold_name = re.compile(r"hold\d+$")
 

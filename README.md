@@ -286,7 +286,7 @@ make check-floorplan
 make early        # signoff --early on the stitched database
 make cts          # clock trees, balancing, timing and hold repair, scan_clk
 make route        # global and detailed routing
-make eco          # extraction, three rounds of repair on the routed design, the last stage, rerouting
+make eco          # extraction, three rounds of repair on the routed design, the last stage, hold at FF per mode, rerouting
 make final        # fill, DEF, netlist, database, GDS
 make picture      # the layout picture above
 make views        # hand-off views under build/cfec/views
