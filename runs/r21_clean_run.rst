@@ -17,8 +17,9 @@ sign-off step would judge the bench of main. No stage's inputs changed.
 
 The run did not reach sign-off. Every stage took two to four times as long
 as in run r20, so the run and its sign-off would have taken well over six
-hours. It was stopped in the ECO's shift round at 06:22, and its databases
-were not kept.
+hours. It was stopped in the ECO's shift round at 06:22. Its databases
+stayed in the clone's build folder, and run r22 (``r22_continued_run.rst``)
+goes on from its functional round.
 
 Stage times
 -----------

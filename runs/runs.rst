@@ -328,3 +328,14 @@ in the record.
      - 135,327
      - 18,068
      - ``r21_clean_run.rst``
+   * - r22
+     - r21's databases through the functional round, then 8ed464d and ed01fb2 from the shift round (12 threads)
+     - finished database, GDS and picture; sign-off not made
+     - +16.96 (last stage's view, before its routing)
+     -
+     - +1.21 (last stage, both corners); +4.90 and +6.90 at FF alone (shift, functional)
+     - 0
+     - 0 (router)
+     - 135,327
+     - 18,068
+     - ``r22_continued_run.rst``

@@ -148,18 +148,27 @@ sign-off's `design`, `bench`, `coverage` and `mutants` checks pass (lines
 99.8%, branches 99.1%, mutants 29 of 30 and 20 of 20 in control logic),
 as do the unit benches and sign-off's `crossings` check on the synthesized
 netlist. `reset_flush` fails on the RTL of Release 1.1. The flow on main
-is r20's.
+is r20's with one stage added after the last, `flow/eco_hold.tcl`
+(commit ed01fb2).
 
-The mended RTL has no finished layout. Run r21, the flow from a clean
-checkout of commit ea6c15a (`runs/r21_clean_run.rst`), was stopped in the
-ECO: every stage took two to four times as long as in r20 on this
-machine, so the run with its sign-off would have taken well over six
-hours, and its databases were not kept. Its functional round closed at
-+20.14 ps of setup and +10.01 ps of hold in its own view (r20: +20.73 and
-+10.00). Its shift round, which tried a hold margin of 25 ps, found 14,565
-endpoints under it and was stopped in its repair, and the flow on main
-went back to 10 ps. The layout of the mended RTL, its sign-off and the
-views of a release that carries it are open.
+The mended RTL has a finished layout without sign-off. Run r21, the flow
+from a clean checkout of commit ea6c15a (`runs/r21_clean_run.rst`), was
+stopped in the ECO's shift round; its databases stayed in its build
+folder, and run r22 (`runs/r22_continued_run.rst`) went on from its
+functional round with the flow of commit ed01fb2 to the finished database,
+GDS and picture. Each ECO round took about 90 minutes on this machine (r20:
+about 30). In the flow's own views the last stage ended at +16.96 ps of
+setup, and the new last hold stage (`flow/eco_hold.tcl`, each mode with
+the fast corner alone, as sign-off times it) read +4.90 ps in shift mode,
+added one buffer, and read +6.90 ps in functional mode. On the shift
+round's extraction core_clk's trunk has a tree pin at 85.1 ps at SS,
+against the SDCs' 65. Sign-off, the own scripts and the views of r22 were
+not run: the run was stopped after the GDS was written.
+
+![finished layout of run r22, units coloured](doc/images/r22_units.png)
+
+The finished layout of run r22, the mended RTL, drawn by `make picture` on
+its database (commit ed01fb2's flow), with the colours above.
 
 Closed since run r10 (records r11 to r18 in `runs/`): setup and hold in
 both modes at every corner, signal slew, port registers against the
@@ -220,9 +229,11 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
 - r20's sign-off: one shift-mode hold endpoint at FF (-4.4 ps) and the
   record; and ring_clk's placement, which keeps r20 behind r18.
 - The views and picture of Release 1.1, which need a rebuild of 60d154f.
-- The layout and sign-off of the mended RTL (commit 8a37662), and a
-  release that carries it; until then Release 1.1 has the reset faults
-  listed in its section.
+- The sign-off, own scripts and views of run r22, the finished layout of
+  the mended RTL (commit 8a37662), and a release that carries it; until
+  then Release 1.1 has the reset faults listed in its section. r22's
+  core_clk trunk has a tree pin at 85.1 ps at SS (flow's extraction),
+  against 65.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
