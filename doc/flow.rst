@@ -138,6 +138,14 @@ The width is snapped to the 0.054 um site and the height to the 0.27 um row.
 The floorplan recomputes these numbers from each new netlist and writes them
 to ``build/cfec/reports/floorplan.txt``.
 
+The table is the RTL of Release 1.1. The mended RTL synthesizes to
+18,048 um2, and the same sizing gives a core of 484.326 x 120.690 um and a
+die of 61,085.6 um2 (run r22), over the specification's 61,050. The die is
+therefore capped at ``DIE_AREA_MAX`` (61,050 um2): where the estimate gives
+more, the core keeps its height and is narrowed to the widest whole number of
+sites that fits, and the report says so. For the mended RTL that is again
+484.002 x 120.690 um (die 61,045.1 um2), 53.0% expected when routed.
+
 Bands
 ~~~~~
 

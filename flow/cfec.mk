@@ -51,6 +51,8 @@ UTILIZATION   = 0.53
 SCAN_GROWTH   = 0.25
 ROUTED_GROWTH = 1.10
 CORE_MARGIN   = 2.16
+# The specification's largest die (um2); the core is narrowed to keep within it.
+DIE_AREA_MAX  = 61050
 
 # Halo around each macro (um) in which rows are cut, and the width of a channel that carries macro pins.
 MACRO_HALO    = 2.16

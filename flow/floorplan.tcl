@@ -61,6 +61,14 @@ set core_height [snap [expr {sqrt($core_area / $::env(ASPECT_RATIO))}] $row_heig
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 set margin $::env(CORE_MARGIN)
 
+# The die may not pass DIE_AREA_MAX. Where the estimate gives more, the core
+# keeps its height and is narrowed to the widest that fits, whole sites.
+set die_limited 0
+if {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $::env(DIE_AREA_MAX)} {
+  set core_width [snap [expr {$::env(DIE_AREA_MAX) / ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
+  set die_limited 1
+}
+
 puts [format "synthesis: cells %.1f um2 (flops %.1f), macros %.1f um2" $cell_area $flop_area $macro_area]
 puts [format "estimate routed: cells %.1f um2, core %.1f x %.1f um" $routed_area $core_width $core_height]
 
@@ -105,6 +113,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [format "core           %.3f x %.3f um (%.0f um2), die margin %.2f um" $core_width $core_height $core_area $margin]
+puts $report [format "die            %.1f um2, limit %.0f um2%s" \
+  [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}] $::env(DIE_AREA_MAX) \
+  [expr {$die_limited ? ", core narrowed to it" : ""}]]
 puts $report [format "synth cells    %.1f um2, of which flops %.1f, lanes %.1f" $cell_area $flop_area $lane_area]
 puts $report [format "macros         %d, %.1f um2" [llength $macros] $macro_area]
 puts $report [format "taps           %.1f um2" $tap_area]
