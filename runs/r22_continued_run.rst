@@ -126,18 +126,58 @@ this layout. Why that segment's net is slower than in r20 was not traced.
 Sign-off
 --------
 
-Not made. The finished database was written at 14:15, and a ``--record``
+In the clone, at 12 threads, after the stop that ended r22: a ``--record``
 run of the checks whose figures move (bench, size, placement, routing,
-power) was started at 14:16, with the ``--release`` run, the own scripts
-and the views to follow; the run was stopped before they could finish.
-The layout picture (``make picture``) is
-``doc/images/r22_units.png``.
+power) from 16:41, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
+from 17:18 to 20:50; from 17:52 a second flow run (r23) shared the machine.
+The record run wrote ``runs/signoff.csv`` with r22's area, wire length,
+power and cell count; its slack figures stay those of r18, since ``slack``
+was not in that run. Sign-off's verdict, as the tool printed it::
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 61086 (at most 61050)
+   SIGNOFF FAIL cfec (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, ``slack`` (36 items) and ``record`` (16) among
+them: setup +13.5 ps, hold +5.6 ps, 66,062 timed endpoints, 125.09 mW,
+1.061e6 um of wire. The shift-mode hold miss of r20 did not recur.
+
+``goals`` fails on the die. The floorplan sizes the core from the
+synthesized area, and the mended RTL's 18,048 um2 (against 18,029) gave a
+core of 484.326 x 120.690 um and a die of 61,085.6 um2, over the
+specification's 61,050. Commit c1dd860 caps the die at ``DIE_AREA_MAX``,
+which for this RTL gives back the outline of r16 to r20 (484.002 x
+120.690 um, 61,045.1 um2); run r23 builds it.
+
+The own scripts on r22's database, with sign-off's parasitics
+(``build/cfec/logs/9_*.log``)::
+
+   core_clk  SS 246.8 to 325.4 ps, skew 78.6, slew 87.5 at core_trunk_rib14/A
+             TT 194.5 to 261.2, skew 66.7, slew 86.2; FF 167.5 to 228.4, skew 60.8, slew 89.4
+   lane0_clk SS 182.5 to 229.9, skew 47.4, slew 49.4
+   lane1_clk SS 186.2 to 231.3, skew 45.1, slew 56.3
+   ring_clk  SS 174.2 to 182.7, skew 8.6, slew 38.2
+   scan_clk  SS 259.0 to 337.6, skew 78.6; TT 205.1 to 272.9, 67.8; FF 173.7 to 239.6, 65.8
+   FAIL clock_tree at SS, TT and FF in both modes: core_trunk_rib14/A, 86.2 to 89.4 ps against 65
+   PASS gray_bus at SS (spread at most 143.6 ps, longest path 455.8) and FF (79.1, 283.3)
+   PASS cell_mix: SLVT 1.4% of 145,597 instances
+
+Every insertion is within 350 ps and every skew within 80 ps at every
+corner; the one miss is the slew into one rib buffer of core_clk's trunk,
+which scan_clk shares.
+
+Views
+-----
+
+``make views THREADS=12`` in the clone after the sign-off run wrote the
+views of r22 (integration notes, section Release).
 
 Open
 ----
 
-- Sign-off of this layout (``make signoff THREADS=12
-  SIGNOFF_FLAGS=--release`` in the clone, after a ``--record`` run of the
-  moving figures), the own scripts and the views.
-- The tree-pin slew of core_clk's trunk segment (85.1 ps on the shift
-  round's extraction, against 65).
+- The die area, which the flow now caps (commit c1dd860); run r23 builds
+  the mended RTL on the capped outline.
+- The tree-pin slew at ``core_trunk_rib14/A`` (87.5 ps at SS against 65).
+  The tree stage's estimate put the trunk segment that drives it under its
+  55 ps target (it is not among the nets that ``repair_clock_slew`` listed),
+  so the repair left it; why the estimate is short there was not traced.

@@ -330,7 +330,7 @@ in the record.
      - ``r21_clean_run.rst``
    * - r22
      - r21's databases through the functional round, then 8ed464d and ed01fb2 from the shift round (12 threads)
-     - finished database, GDS and picture; sign-off not made
+     - finished database, GDS, picture and views; sign-off fails goals alone (die 61,086 um2 against 61,050), own clock_tree fails (tree-pin slew 87.5 ps at SS)
      - +16.96 (last stage's view, before its routing)
      -
      - +1.21 (last stage, both corners); +4.90 and +6.90 at FF alone (shift, functional)

@@ -149,7 +149,7 @@ sign-off's `design`, `bench`, `coverage` and `mutants` checks pass (lines
 as do the unit benches and sign-off's `crossings` check on the synthesized
 netlist. `reset_flush` fails on the RTL of Release 1.1. The flow on main
 is r20's with one stage added after the last, `flow/eco_hold.tcl`
-(commit ed01fb2).
+(commit ed01fb2), and the die capped at 61,050 um2 (commit c1dd860).
 
 The mended RTL has a finished layout without sign-off. Run r21, the flow
 from a clean checkout of commit ea6c15a (`runs/r21_clean_run.rst`), was
@@ -160,10 +160,39 @@ GDS and picture. Each ECO round took about 90 minutes on this machine (r20:
 about 30). In the flow's own views the last stage ended at +16.96 ps of
 setup, and the new last hold stage (`flow/eco_hold.tcl`, each mode with
 the fast corner alone, as sign-off times it) read +4.90 ps in shift mode,
-added one buffer, and read +6.90 ps in functional mode. On the shift
-round's extraction core_clk's trunk has a tree pin at 85.1 ps at SS,
-against the SDCs' 65. Sign-off, the own scripts and the views of r22 were
-not run: the run was stopped after the GDS was written.
+added one buffer, and read +6.90 ps in functional mode.
+
+Sign-off of r22 (`make signoff THREADS=12 SIGNOFF_FLAGS=--release` in its
+clone, after a `--record` run of the moving figures that wrote
+`runs/signoff.csv`) fails on the die area alone:
+
+```
+FAIL  goals        1 of 2 items passed, 0 s
+        fail die_area_um2: 61086 (at most 61050)
+SIGNOFF FAIL cfec (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+```
+
+`slack` passes (setup +13.5 ps, hold +5.6 ps; r20's shift-mode miss did
+not recur), as do `clocks`, `electrical`, `drc`, `lvs`, `ir`, `power`
+(125.09 mW) and `record`. The floorplan sized the core from the mended
+RTL's slightly larger synthesis (18,048 um2 against 18,029) to 484.326 x
+120.690 um, a die of 61,085.6 um2. Commit c1dd860 caps the die at the
+specification's 61,050 um2 by narrowing the core, which gives back r16 to
+r20's outline (484.002 x 120.690 um, 61,045.1 um2); run r23, a clean
+checkout of c1dd860 at 12 threads, has passed the floorplan check on its
+scanned database and routed with 0 violations, and was in the ECO's first
+round when this was written. Its figures are not in this README.
+
+The own scripts on r22, with sign-off's parasitics: `gray_bus` (spread at
+most 143.6 ps, longest path 455.8 ps at SS), `cell_mix` (SLVT 1.4% of
+145,597 instances), `check_floorplan`, `four_state` and `scan_shift` pass.
+`clock_tree` fails at SS, TT and FF in both modes on one tree pin,
+`core_trunk_rib14/A`, at 87.5 ps (SS), 86.2 (TT) and 89.4 (FF) against
+the SDCs' 65; every insertion is within 350 ps and every skew within 80
+(SS: core_clk 246.8 to 325.4 ps, skew 78.6; scan_clk 259.0 to 337.6,
+78.6; lane0_clk 47.4; lane1_clk 45.1; ring_clk 8.6). Figures in
+`runs/r22_continued_run.rst`. r22's views were written (integration notes,
+section Release); r22 is not released, since sign-off fails it.
 
 ![finished layout of run r22, units coloured](doc/images/r22_units.png)
 
@@ -229,11 +258,12 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
 - r20's sign-off: one shift-mode hold endpoint at FF (-4.4 ps) and the
   record; and ring_clk's placement, which keeps r20 behind r18.
 - The views and picture of Release 1.1, which need a rebuild of 60d154f.
-- The sign-off, own scripts and views of run r22, the finished layout of
-  the mended RTL (commit 8a37662), and a release that carries it; until
-  then Release 1.1 has the reset faults listed in its section. r22's
-  core_clk trunk has a tree pin at 85.1 ps at SS (flow's extraction),
-  against 65.
+- A signed-off layout of the mended RTL (commit 8a37662) and a release
+  that carries it; until then Release 1.1 has the reset faults listed in
+  its section. r22 fails sign-off's die-area goal (61,086 um2 against
+  61,050), which the flow now caps (commit c1dd860, run r23 under way),
+  and the own `clock_tree` on one tree pin of core_clk's trunk,
+  `core_trunk_rib14/A`, 87.5 ps at SS against 65.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
