@@ -735,11 +735,62 @@ the routing and so the timing, with the same ports, pins, outline and SDCs.
 The RTL of Release 1.1 does not flush the elastic buffers after a core
 reset alone, and a core reset that starts within a few ns of a lane
 reset's release can clear one pointer of that lane's buffer alone. These
-notes describe the mended RTL of commit 8a37662, which has no finished
-layout yet. With Release 1.1, reset both lanes after every core reset and
-keep every edge of a core reset at least 20 ns from every edge of a lane
-reset (the README's section Release 1.1, where this is read from the RTL
-and not simulated).
+notes describe the mended RTL of commit 8a37662. With Release 1.1, reset
+both lanes after every core reset and keep every edge of a core reset at
+least 20 ns from every edge of a lane reset (the README's section Release
+1.1, where this is read from the RTL and not simulated).
+
+Views of the mended RTL, not released: run r22 (``runs/r22_continued_run.rst``),
+the flow of commit ed01fb2, has them. Sign-off fails r22 on its die alone
+(61,086 um2 against the specification's 61,050; its outline is 0.324 um
+wider than Release 1.1's, so its abstract differs in size), and the own
+``clock_tree`` fails on one tree pin's slew. They serve early work at the
+top with the mended behaviour; the outline changes back to Release 1.1's
+in the next layout (commit c1dd860). ``make views THREADS=12`` wrote them
+from r22's final database in its clone; sizes in bytes and SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - SHA-256
+   * - ``cfec.gds``
+     - 236,729,964
+     - ``9366bd8fa74e43e0b24b1ad1fe3aa25693cb55b92a34f8677a7dc0be18cb27b9``
+   * - ``cfec.lef``
+     - 198,110
+     - ``ac75dc92eee598162b1ab883f4d6855270b324b82e8b834f4cfe3b247358fd4f``
+   * - ``cfec.v``
+     - 17,206,605
+     - ``18ff026de35c50d2710ad7c74d956791299073ae259c788ecef31f911c11870e``
+   * - ``cfec_ss.spef``
+     - 245,659,057
+     - ``cf24f78ce22d4afa39ff5dbd8a135746efdd580ccd0de620323cd1ce904e99c1``
+   * - ``cfec_ff.spef``
+     - 245,659,057
+     - ``cf24f78ce22d4afa39ff5dbd8a135746efdd580ccd0de620323cd1ce904e99c1``
+   * - ``cfec_func.sdc``
+     - 8,161
+     - ``437eacad336d0db0c29bf83a6eb794cf1d4f8882444e50af386be24fa7e37cd1``
+   * - ``cfec_shift.sdc``
+     - 3,124
+     - ``4e2be264eb80b2ddef684dc8bf2b453152426c74aeb5a18198a9fca1e1c8c330``
+   * - ``cfec_func_ss.lib``
+     - 789,391
+     - ``d74c753772d13d65c4e0a1be2dfb6145e31d2605c2572ca1ddc21579eabdcfda``
+   * - ``cfec_func_ff.lib``
+     - 788,692
+     - ``b84ca00d6fc5a2dcf3ec352cd993a0752b87e35228fa683337f597f280bdd472``
+   * - ``cfec_shift_ss.lib``
+     - 790,690
+     - ``35b15968af12844dad713121573cfdede55d7f3d36953b4957b4fcc5a2f5c68d``
+   * - ``cfec_shift_ff.lib``
+     - 790,174
+     - ``a65d2e1288e513bb8d731fed8770a25aeca6793bcbe860d2baf93b00630fc376``
+
+The two SPEF files are one extraction. Each timing model was written in an
+OpenROAD session with its corner alone.
 
 Release 1.0 is the design of run r16, commit 416ba79 (RTL of c4c7cd1), from
 a clean checkout with ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``.
