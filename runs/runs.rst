@@ -339,3 +339,25 @@ in the record.
      - 135,327
      - 18,068
      - ``r22_continued_run.rst``
+   * - r23
+     - c1dd860 (clean checkout, 12 threads; die capped at 61,050 um2); under way
+     - ECO: functional round done (+20.14 setup, +10.00 hold in its view); in the shift round at the stop
+     - -37.66 (routing, extraction)
+     - -1,703.9
+     - -3.35 (routing, extraction)
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r23_clean_run.rst``
+   * - r23 A
+     - r23's scanned database, core trunk in 12 segments (tree stage only, 4 threads)
+     - tree stage; rejected (core_clk skew 92.1 ps on the estimate, against 74.7)
+     -
+     -
+     -
+     -
+     -
+     - 135,313
+     - 18,048
+     - ``r23_clean_run.rst``

@@ -180,8 +180,14 @@ RTL's slightly larger synthesis (18,048 um2 against 18,029) to 484.326 x
 specification's 61,050 um2 by narrowing the core, which gives back r16 to
 r20's outline (484.002 x 120.690 um, 61,045.1 um2); run r23, a clean
 checkout of c1dd860 at 12 threads, has passed the floorplan check on its
-scanned database and routed with 0 violations, and was in the ECO's first
-round when this was written. Its figures are not in this README.
+scanned database, routed with 0 violations, and finished the ECO's
+functional round (setup +20.14 ps, hold +10.00 in its view); it was in the
+shift round when this was written (`runs/r23_clean_run.rst`). On its
+routing's extraction core_clk reads 270.9 to 358.4 ps at SS (skew 87.5),
+over the 350 ps and 80 ps limits, with 87.6 ps of slew on the trunk's root
+net: the tree stage's trunk wire model under-reads its long trunk nets
+(placement estimate 244.4 to 319.1 ps). A trunk in twelve segments was
+tried at the tree stage and rejected (skew 92.1 ps on the estimate).
 
 The own scripts on r22, with sign-off's parasitics: `gray_bus` (spread at
 most 143.6 ps, longest path 455.8 ps at SS), `cell_mix` (SLVT 1.4% of
@@ -263,7 +269,9 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   its section. r22 fails sign-off's die-area goal (61,086 um2 against
   61,050), which the flow now caps (commit c1dd860, run r23 under way),
   and the own `clock_tree` on one tree pin of core_clk's trunk,
-  `core_trunk_rib14/A`, 87.5 ps at SS against 65.
+  `core_trunk_rib14/A`, 87.5 ps at SS against 65. r23's core_clk misses
+  insertion and skew at SS on its routing's extraction (358.4 ps, 87.5):
+  the trunk wire model under-reads the long trunk nets.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
