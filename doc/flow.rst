@@ -1123,10 +1123,11 @@ Checks
    * - group
      - held to
    * - settings
-     - 4:1 aspect, 53% target, an output window of at least 50 um, taps
-       within 30 um, routing layers within M1 to M7
+     - 4:1 aspect, 53% target, a die limit of 61,050 um2, an output window
+       of at least 50 um, taps within 30 um, routing layers within M1 to M7
    * - outline
-     - the core's aspect within 1% of the setting, the die around the core
+     - the core's aspect within 1% of the setting, the die around the core,
+       the die at most 61,050 um2
    * - utilization
      - at most 53% placed, and the routed estimate within 4 points of 53%
        (only flops that are not scan flops yet grow); on a routed database
@@ -1168,7 +1169,9 @@ and on the every-flop rules. With ``CHAIN_DOMAINS`` giving lane1 to chain 1
 and lane0 to chain 2, the check failed on the domain rule for those two
 chains. On run r18's placement, before the lane step of the placement
 stage, it failed on the lane clock rule: ``FAIL  lane1_clk flops within
-260 um in x (375.0 um, from 91.8 to 466.8)``.
+260 um in x (375.0 um, from 91.8 to 466.8)``. On run r22's scanned
+database, placed before the die was capped, it failed on the die rule:
+``FAIL  die 61085.6 um2, at most 61,050``; on run r23's it passed.
 
 ``make early`` runs sign-off's early checks (constraints, exceptions, taps)
 on ``3_scan.odb``, with the chains stitched and the scan ports constrained.

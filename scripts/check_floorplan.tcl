@@ -57,6 +57,7 @@ proc level {layer} {
 
 set aspect [setting ASPECT_RATIO]
 set target [setting UTILIZATION]
+set die_limit [setting DIE_AREA_MAX]
 set scan_growth [setting SCAN_GROWTH]
 set routed_growth [setting ROUTED_GROWTH]
 set halo [setting MACRO_HALO]
@@ -70,6 +71,7 @@ set ew_layer [setting PIN_LAYER_EW layer]
 
 expect {$aspect == 4} "aspect ratio setting is 4:1 ($aspect)"
 expect {$target == 0.53} "routed utilization target is 53% ($target)"
+expect {$die_limit == 61050} "die area limit setting is 61,050 um2 ($die_limit)"
 expect {$window >= 50} "output window setting is at least 50 um ($window)"
 expect {$tap_distance <= 30} "tap distance setting is within 30 um ($tap_distance)"
 expect {$max_layer eq "M7" && [level $min_layer] <= 2} "routing layers $min_layer to $max_layer, inside M1 to M7"
@@ -94,6 +96,8 @@ set center [expr {([$core xMin] + [$core xMax]) / 2}]
 set ratio [expr {$core_width / $core_height}]
 expect {abs($ratio - $aspect) <= 0.01 * $aspect} [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $ratio]
 expect {[$die xMin] <= [$core xMin] && [$die yMin] <= [$core yMin] && [$die xMax] >= [$core xMax] && [$die yMax] >= [$core yMax]} "die encloses core"
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+expect {$die_area <= 61050} [format "die %.1f um2, at most 61,050" $die_area]
 
 set macros {}
 set cells {}
