@@ -151,7 +151,8 @@ netlist. `reset_flush` fails on the RTL of Release 1.1. The flow on main
 is r20's with one stage added after the last, `flow/eco_hold.tcl`
 (commit ed01fb2), and the die capped at 61,050 um2 (commit c1dd860).
 
-The mended RTL has a finished layout without sign-off. Run r21, the flow
+The mended RTL has a finished layout, run r22, which sign-off fails on its
+die area alone. Run r21, the flow
 from a clean checkout of commit ea6c15a (`runs/r21_clean_run.rst`), was
 stopped in the ECO's shift round; its databases stayed in its build
 folder, and run r22 (`runs/r22_continued_run.rst`) went on from its
@@ -191,7 +192,8 @@ tried at the tree stage and rejected (skew 92.1 ps on the estimate).
 
 The own scripts on r22, with sign-off's parasitics: `gray_bus` (spread at
 most 143.6 ps, longest path 455.8 ps at SS), `cell_mix` (SLVT 1.4% of
-145,597 instances), `check_floorplan`, `four_state` and `scan_shift` pass.
+145,597 instances), `check_floorplan` (before commit a2897d6 added its die
+rule, which fails r22), `four_state` and `scan_shift` pass.
 `clock_tree` fails at SS, TT and FF in both modes on one tree pin,
 `core_trunk_rib14/A`, at 87.5 ps (SS), 86.2 (TT) and 89.4 (FF) against
 the SDCs' 65; every insertion is within 350 ps and every skew within 80
