@@ -161,6 +161,7 @@ The own scripts on r22's database, with sign-off's parasitics
    FAIL clock_tree at SS, TT and FF in both modes: core_trunk_rib14/A, 86.2 to 89.4 ps against 65
    PASS gray_bus at SS (spread at most 143.6 ps, longest path 455.8) and FF (79.1, 283.3)
    PASS cell_mix: SLVT 1.4% of 145,597 instances
+   PASS check_floorplan (before its die rule, commit a2897d6), four_state, scan_shift
 
 Every insertion is within 350 ps and every skew within 80 ps at every
 corner; the one miss is the slew into one rib buffer of core_clk's trunk,
