@@ -126,7 +126,7 @@ this layout. Why that segment's net is slower than in r20 was not traced.
 Sign-off
 --------
 
-In the clone, at 12 threads, after the stop that ended r22: a ``--record``
+In the clone, at 12 threads, after r22's finishing: a ``--record``
 run of the checks whose figures move (bench, size, placement, routing,
 power) from 16:41, then ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
 from 17:18 to 20:50; from 17:52 a second flow run (r23) shared the machine.

@@ -13,8 +13,8 @@ From 17:52 to 20:50 the release sign-off of r22 (12 threads) and its views
 shared the machine.
 
 The record is of a run under way: when it was written the run was in the
-ECO's shift round, and the stop that lands it ends the run. Its databases
-stay in the clone's build folder.
+ECO's shift round, and the run was ended there. Its databases stay in the
+clone's build folder.
 
 Floorplan
 ---------
