@@ -660,6 +660,20 @@ with those capacitances fit best: an RMS difference of 5.9 ps and 94% of the
 loads within 10 ps, against 19.0 ps and 26% for the first model. Every
 tree-stage estimate goes through it.
 
+``make clock-fit`` (``flow/clock_fit.tcl``) sets the model against an
+extraction of a routed database: at SS it reads, for each distribution
+net, the worst load slew and the arrival at its driver's output on the
+extraction, then on placement estimates at the flow's models and at each
+candidate trunk or rib model given (``FIT_TRUNK``, ``FIT_RIB``), and prints
+each level's mean and RMS error and the twenty nets that the flow's model
+under-reads most. On run r24's routing (the tree of r23), the flow's trunk
+model reads the 47 trunk nets' arrivals 11.0 ps early on average (RMS
+16.9) and the 174 ribs' 18.8 ps early, and ``core_trunk_root_net`` 34.7 ps
+under its extracted 86.7 ps of slew. That net is 200.4 um of M6 and 20.9 um
+of M5, as planned; its extraction reads 14.0 ohm/um and 0.196 fF/um (16.3 fF
+to ground and 27.1 fF of coupling), against the model's 16 ohm/um and
+0.143 fF/um. Run r24's record gives the candidates' errors.
+
 The repeater step follows from the driver as much as from the wire. An
 SLVT ``BUFx24`` at SS adds 0.233 ps of delay and 0.583 ps of output
 transition per fF (Liberty, 10 ps input slew), about 340 ohm. A run of
@@ -722,9 +736,24 @@ Clock distribution.
   to the pin (``reports/4_macro_clocks.txt``). A register file's clock pin
   loads 25 fF, and on a lane leaf net beside flops it broke the clock slew
   limit (run r17).
-- Clock slew is repaired on the functional trees (``repair_clock_slew`` of
-  ``flow/clock_slew.tcl``, described with the ECO below) against 55 ps
-  (``CLOCK_SLEW_TARGET``), 10 ps under the SDCs' limit, on the two models.
+- Clock slew is repaired on the functional trees against 55 ps
+  (``CLOCK_SLEW_TARGET``), 10 ps under the SDCs' limit, on the two models,
+  in two steps. ``split_distribution_slew`` (``flow/clock_slew.tcl``) first
+  splits each distribution net over the target between its driver and a
+  copy of it beside it, on the same input, into the loads on either side
+  of the driver or the two halves of the loads in order along the net,
+  whichever gives the worse net the smaller product of loads and reach.
+  Every load keeps its depth. Nets go from the leaves up, in up to
+  ``CLOCK_SPLIT_PASSES`` passes on a new estimate each, since a copy loads
+  the net above it; a net of one load, or of two on one side, and a driver
+  on a clock mux that already drives two are left alone. Before it, the
+  series repair alone put ``clock_slew22219`` between trunk segment 3 and 8
+  of its 14 ribs in run r23, and the latest register of core_clk sat behind
+  it, about 48 ps after the other ribs. ``repair_clock_slew`` (described
+  with the ECO below) then takes the nets still over the target, except a
+  leg from a driver beside a clock mux, whose loads lie at its far end: a
+  buffer there shields none of the wire and puts that leg's half of the
+  tree a stage behind the other. Trials in ``runs/r24_split_trunk.rst``.
 - ``flow/clock_balance.tcl`` balances the domains in
   ``CLOCK_BALANCE_DOMAINS``, none at present: on the trunks it widened the
   lanes' skew from 27 to 44 ps. For builder and H-tree domains it moves a

@@ -155,6 +155,9 @@ CLOCK_WIRE_LENGTH = 130
 # one (flow/clock_slew.tcl), 10 ps under the SDCs' 65 for the routing.
 CLOCK_SLEW_TARGET = 55
 CLOCK_SLEW_GROUP = 40
+# Passes of the parallel split of distribution nets over the target, ahead of
+# the series repair (split_distribution_slew, flow/clock_slew.tcl).
+CLOCK_SPLIT_PASSES = 4
 CLOCK_NDR_LAYERS = M6:M7
 CLOCK_NDR_SPACING = 2
 # After the tree, the groups of flops of these domains whose mean arrival is

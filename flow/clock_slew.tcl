@@ -212,6 +212,28 @@ proc repair_clock_slew {limit buffer diameter ports {leaves_only 0}} {
     if {$leaves_only && [clock_trunk $net]} {
       continue
     }
+    # A leg from a driver beside a clock mux: its loads lie at its far end,
+    # where a buffer shields none of the wire and puts that leg's half of
+    # the tree a stage behind the other (trial t24 C, core_clk's west leg at
+    # 59.4 ps with three loads 95 um out).
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [clock_trunk $net] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feeder [[[$driver getInst] findITerm A] getNet]
+      if {$feeder ne "NULL" && [$feeder getFirstOutput] ne "NULL" &&
+          [string match AO22* [[[[$feeder getFirstOutput] getInst] getMaster] getName]]} {
+        set high 0.0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            set high [expr {max($high, [load_slew $iterm])}]
+          }
+        }
+        set worst [expr {max($worst, $high)}]
+        if {$high > $limit} {
+          puts [format "repair_clock_slew: %s at %.1f ps, from beside its clock mux, left as it is" [$net getName] $high]
+        }
+        continue
+      }
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {
         set worst [expr {max($worst, [load_slew $iterm])}]
@@ -222,6 +244,121 @@ proc repair_clock_slew {limit buffer diameter ports {leaves_only 0}} {
   }
   puts [format "repair_clock_slew: worst clock load slew %.1f ps before, %d buffers against %.1f ps" $worst $count $limit]
   return $count
+}
+
+# Distribution nets (every load a clock buffer, mux or gate) whose loads read
+# over LIMIT are split between their driver and a copy of it beside it, on
+# the same input net: into the loads on either side of the driver along the
+# longer side of their box, or into the two halves of the loads in order
+# along it, whichever leaves the smaller product of loads and reach from the
+# driver on the worse of the two nets. The copy takes the larger group. Every
+# load keeps its depth, where a series buffer on some loads puts those one
+# stage behind the rest: in run r23 the tree stage's repair put
+# clock_slew22219 between trunk segment 3 and 8 of its 14 ribs (109.5 ps on
+# the estimate), and the latest register of core_clk sat behind it, about
+# 48 ps after the other ribs. In trial t24 a split by count alone gave a copy
+# of the root a load on each side, 200 um of trunk, and 86.4 ps of slew on
+# the extraction. A net of one load, or of two on one side, is left to the
+# series repair, as is a driver on a clock mux that already drives two: a
+# third load on the mux put its output at 58.8 ps and every register of
+# core_clk a stage later (a first attempt at trial t24). Nets are taken from
+# the leaves up, and the pass repeats on a new estimate, since each copy adds
+# a load to the net above. Returns the number of copies.
+proc split_distribution_slew {limit ports passes} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_split_count]} {
+    set ::clock_split_count 0
+  }
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_clock_wires $ports
+    set count 0
+    foreach net [lreverse [clock_slew_nets $block $ports]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![clock_trunk $net]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} {
+        continue
+      }
+      set loads {}
+      set high 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $iterm $x $y]
+          set high [expr {max($high, [load_slew $iterm])}]
+        }
+      }
+      if {$high <= $limit || [llength $loads] < 2} {
+        continue
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set origin [lindex [$driver getAvgXY] $along]
+      set below {}
+      set above {}
+      foreach load $loads {
+        if {[lindex $load $along] < $origin} {
+          lappend below $load
+        } else {
+          lappend above $load
+        }
+      }
+      set input [[$inst findITerm A] getNet]
+      set feeder [$input getFirstOutput]
+      if {$feeder ne "NULL" && [string match AO22* [[[$feeder getInst] getMaster] getName]] && [llength [$input getITerms]] > 2} {
+        continue
+      }
+      # Candidate groupings: by side of the driver, and the two halves in
+      # order along the net. The one whose worse net has the least product
+      # of loads and reach from the driver wins.
+      set choices {}
+      if {[llength $below] && [llength $above]} {
+        lappend choices [list $below $above]
+      }
+      if {[llength $loads] >= 3} {
+        set ordered [lsort -integer -index $along $loads]
+        set middle [expr {[llength $ordered] / 2}]
+        lappend choices [list [lrange $ordered 0 [expr {$middle - 1}]] [lrange $ordered $middle end]]
+      }
+      if {![llength $choices]} {
+        continue
+      }
+      set best ""
+      foreach choice $choices {
+        set reach 0
+        foreach group $choice {
+          set coordinates [concat [list $origin] [lmap load $group {lindex $load $along}]]
+          set reach [expr {max($reach, [llength $group] * ([tcl::mathfunc::max {*}$coordinates] - [tcl::mathfunc::min {*}$coordinates]))}]
+        }
+        if {$best eq "" || $reach < [lindex $best 0]} {
+          set best [list $reach $choice]
+        }
+      }
+      lassign [lindex $best 1] first second
+      set far [expr {[llength $second] >= [llength $first] ? $second : $first}]
+      lassign [$inst getLocation] x y
+      set name clock_split[incr ::clock_split_count]
+      set copy [clock_buffer $name [$master getName] [expr {$x + [$master getWidth]}] $y $input]
+      foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy
+      }
+      puts [format "split_distribution_slew: pass %d %-36s %5.1f ps, %2d of %2d loads to %s" \
+        $pass [$net getName] $high [llength $far] [llength $loads] $name]
+      incr count
+    }
+    incr total $count
+    if {!$count} {
+      break
+    }
+  }
+  puts "split_distribution_slew: $total copies in at most $passes passes against $limit ps"
+  return $total
 }
 
 proc repair_data_slew {limit buffer diameter} {
