@@ -76,7 +76,8 @@ Slack in ps at SS in the flow's views (``build/cfec/logs``).
    * - tree stage (after its repair, before the shift tree)
      - +2.65
      - +2.64
-   * - routing, extraction
+   * - routing: the global route's estimate (``flow/route.tcl`` reports
+       no other view; corrected, run r24's record)
      - -37.66 (TNS -1,703.9)
      - -3.35
    * - ECO functional round: before, after (522 data-slew buffers on 130

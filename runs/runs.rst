@@ -342,9 +342,9 @@ in the record.
    * - r23
      - c1dd860 (clean checkout, 12 threads; die capped at 61,050 um2); under way
      - ECO: functional round done (+20.14 setup, +10.00 hold in its view); in the shift round at the stop
-     - -37.66 (routing, extraction)
+     - -37.66 (global route's estimate)
      - -1,703.9
-     - -3.35 (routing, extraction)
+     - -3.35 (global route's estimate)
      - 0
      - 0 (router)
      - 135,313
@@ -361,3 +361,47 @@ in the record.
      - 135,313
      - 18,048
      - ``r23_clean_run.rst``
+   * - r24
+     - a611f6d (clean checkout, 12 threads); stopped after routing
+     - routing and its extraction; trees as r23 (core_clk 269.3 to 358.6 ps, skew 89.3, on the extraction)
+     - -37.66 (global route's estimate)
+     - -1,703.9
+     - -3.35 (global route's estimate)
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r24_split_trunk.rst``
+   * - t24
+     - r24's scanned database, distribution split between parallel drivers (first grouping)
+     - routing and its extraction: core_clk 263.0 to 329.1 ps, skew 66.0; worst clock net 86.4 ps
+     - -58.94 (global route's estimate)
+     - -2,323.9
+     - -14.45 (global route's estimate)
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r24_split_trunk.rst``
+   * - t24 B
+     - t24 with CLOCK_TRUNK_RC 0.016 0.20 (tree stage only, 3 threads)
+     - tree stage; rejected (core_clk 271.5 to 342.0 ps on its estimate, a stage more on the root's legs)
+     - -1.54 (tree stage)
+     -
+     - +1.22 (tree stage)
+     -
+     -
+     - 135,313
+     - 18,048
+     - ``r24_split_trunk.rst``
+   * - t24 C
+     - r24's scanned database, the flow of this row's commit (comments aside)
+     - tree stage: core_clk 244.9 to 301.5 ps, skew 56.6 on its estimate; routing under way
+     - +2.21 (tree stage)
+     - 0
+     - +1.82 (tree stage)
+     -
+     -
+     - 135,313
+     - 18,048
+     - ``r24_split_trunk.rst``

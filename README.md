@@ -149,7 +149,9 @@ sign-off's `design`, `bench`, `coverage` and `mutants` checks pass (lines
 as do the unit benches and sign-off's `crossings` check on the synthesized
 netlist. `reset_flush` fails on the RTL of Release 1.1. The flow on main
 is r20's with one stage added after the last, `flow/eco_hold.tcl`
-(commit ed01fb2), and the die capped at 61,050 um2 (commit c1dd860).
+(commit ed01fb2), the die capped at 61,050 um2 (commit c1dd860), and the
+tree stage's slew repair splitting distribution nets between parallel
+drivers (below).
 
 The mended RTL has a finished layout, run r22, which sign-off fails on its
 die area alone. Run r21, the flow
@@ -188,7 +190,30 @@ routing's extraction core_clk reads 270.9 to 358.4 ps at SS (skew 87.5),
 over the 350 ps and 80 ps limits, with 87.6 ps of slew on the trunk's root
 net: the tree stage's trunk wire model under-reads its long trunk nets
 (placement estimate 244.4 to 319.1 ps). A trunk in twelve segments was
-tried at the tree stage and rejected (skew 92.1 ps on the estimate).
+tried at the tree stage and rejected (skew 92.1 ps on the estimate). r23
+was ended in its shift round, and its databases were not kept.
+
+Run r24, a clean checkout of a611f6d at 12 threads
+(`runs/r24_split_trunk.rst`), reached the routing's extraction with r23's
+trees (core_clk 269.3 to 358.6 ps, skew 89.3) and was stopped there: the
+ECO stages and sign-off take about nine hours more on this machine. On its
+routing, `make clock-fit` (new) set the trunk model against the
+extraction: it reads the trunk's arrivals 11.0 ps early on average, and
+the root net 34.7 ps under its 86.7 ps of slew, whose wire reads
+0.196 fF/um against the model's 0.143. The latest register sat behind a
+slew-repair buffer that put 8 of a segment's 14 ribs a stage behind the
+rest. The tree stage now splits a distribution net over the slew target
+between its driver and a copy beside it, so every load keeps its depth
+(`split_distribution_slew` in `flow/clock_slew.tcl`). Trial t24, on r24's
+scanned database and routed, read core_clk at 263.0 to 329.1 ps (skew
+66.0) on its extraction, within 350 and 80 ps, with lane0_clk 30.5 and
+lane1_clk 36.6 ps of skew; its worst clock net was 86.4 ps, a root copy
+that the split by count gave a load on each side. The flow on main takes
+the grouping with the shorter reach; as trial t24 C, its tree stage read
+244.9 to 301.5 ps (skew 56.6) on its estimate, and its routing was under
+way at this commit. A trunk model with the extracted capacitance (trial
+t24 B) needed a stage more on the root's legs (342.0 ps on its estimate)
+and was not taken. No ECO or sign-off ran on these trees.
 
 The own scripts on r22, with sign-off's parasitics: `gray_bus` (spread at
 most 143.6 ps, longest path 455.8 ps at SS), `cell_mix` (SLVT 1.4% of
@@ -271,9 +296,12 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   its section. r22 fails sign-off's die-area goal (61,086 um2 against
   61,050), which the flow now caps (commit c1dd860, run r23 under way),
   and the own `clock_tree` on one tree pin of core_clk's trunk,
-  `core_trunk_rib14/A`, 87.5 ps at SS against 65. r23's core_clk misses
-  insertion and skew at SS on its routing's extraction (358.4 ps, 87.5):
-  the trunk wire model under-reads the long trunk nets.
+  `core_trunk_rib14/A`, 87.5 ps at SS against 65. r23's and r24's core_clk
+  miss insertion and skew at SS on the routing's extraction (358.6 ps,
+  89.3); the parallel drivers brought a routed trial within both (329.1 ps,
+  66.0), and the root's legs, about 100 um of trunk each, still read over
+  65 ps of slew there. A full run of the flow on main, ECO and sign-off
+  included, takes about eleven hours on this machine (r20's: under four).
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
