@@ -211,8 +211,36 @@ shift stage. ``make clock-compare`` with the placement estimate, SS::
    ring_clk       65 registers   177.9 to  180.1 ps  skew   2.2
    clock nets with a load over 55 / 65 ps: 2 / 0, worst 58.4 ps on clock_split19_net
 
-Routing at 12 threads began at 04:57; its figures follow where this record
-has them.
+Routing at 12 threads, 04:57 to 05:59, with the landing checks at 3 threads
+beside it from 05:02: global route read setup -51.66 ps (TNS -3,193.7) and
+hold -4.16 ps on its estimate; the router's first pass left 26,923
+violations, and it ended with 0 and 1,048,424 um. ``make clock-compare`` on
+the routed database with its extraction (``flow/extract.tcl``), SS::
+
+   core_clk    11596 registers   252.4 to  325.2 ps  skew  72.7
+   lane0_clk    1723 registers   186.5 to  217.4 ps  skew  30.9
+   lane1_clk    1723 registers   182.8 to  209.6 ps  skew  26.8
+   ring_clk       65 registers   165.6 to  168.8 ps  skew   3.2
+   clock nets with a load over 55 / 65 ps: 19 / 3, worst 72.3 ps on clock_split19_net
+
+Every insertion is within 350 ps and every skew within 80; the worst clock
+net is the west root leg that the series repair left as it is (58.4 ps on
+the estimate). The latest register's path::
+
+     36.5 ps  slew  15.6  fanout   1  core_clock_run_0/Y
+     74.9 ps  slew  40.5  fanout   2  u_core_clock_mux.u_mux/Y
+    104.9 ps  slew  17.6  fanout   1  core_trunk_root/Y
+    161.6 ps  slew  36.7  fanout   6  core_trunk_half1/Y
+    219.5 ps  slew  43.8  fanout  18  core_trunk_segment7/Y
+    260.8 ps  slew  34.3  fanout  16  core_trunk_rib106/Y
+    321.4 ps  slew  42.3  fanout   8  u_core.u_chien.g_bank[9].g_row[3].u_place_gate.u_gate_clone1/GCLK
+    325.2 ps  slew  43.4  u_core.u_chien.g_bank[9].g_row[3].place_item[2]$_DFF_P_/CLK
+
+Against r24 on the same extraction rules: core_clk 33.4 ps earlier at its
+latest register and 16.6 ps narrower, the worst clock net 72.3 ps against
+86.7, and three nets over 65 ps against two. The own ``clock_tree`` script
+was not run on it (it reads a finished database with sign-off's
+parasitics); its tree-pin slew rule of 65 ps would fail on the three nets.
 
 First pass of an ECO's detailed route
 -------------------------------------
@@ -235,6 +263,8 @@ Open
 ----
 
 - The ECO stages and sign-off on a layout with the parallel drivers.
-- Tree-pin slew on the root's legs, which the estimate under-reads.
-- Why global route reads t24's setup 21 ps worse than r24's.
+- Tree-pin slew on the root's legs (t24 C: 72.3 ps on the west leg, three
+  nets over 65 ps), which the estimate under-reads.
+- Why global route reads t24's setup 21 ps and t24 C's 14 ps worse than
+  r24's.
 - What makes an ECO's detailed route cost an hour.

@@ -396,12 +396,12 @@ in the record.
      - ``r24_split_trunk.rst``
    * - t24 C
      - r24's scanned database, the flow of this row's commit (comments aside)
-     - tree stage: core_clk 244.9 to 301.5 ps, skew 56.6 on its estimate; routing under way
-     - +2.21 (tree stage)
+     - routing and its extraction: core_clk 252.4 to 325.2 ps, skew 72.7; worst clock net 72.3 ps (tree stage: +2.21 setup, +1.82 hold)
+     - -51.66 (global route's estimate)
+     - -3,193.7
+     - -4.16 (global route's estimate)
      - 0
-     - +1.82 (tree stage)
-     -
-     -
+     - 0 (router)
      - 135,313
      - 18,048
      - ``r24_split_trunk.rst``

@@ -209,9 +209,10 @@ scanned database and routed, read core_clk at 263.0 to 329.1 ps (skew
 66.0) on its extraction, within 350 and 80 ps, with lane0_clk 30.5 and
 lane1_clk 36.6 ps of skew; its worst clock net was 86.4 ps, a root copy
 that the split by count gave a load on each side. The flow on main takes
-the grouping with the shorter reach; as trial t24 C, its tree stage read
-244.9 to 301.5 ps (skew 56.6) on its estimate, and its routing was under
-way at this commit. A trunk model with the extracted capacitance (trial
+the grouping with the smaller reach; as trial t24 C, routed, it reads
+core_clk at 252.4 to 325.2 ps (skew 72.7) on its extraction, lane0_clk
+30.9 and lane1_clk 26.8 ps of skew, and 72.3 ps on its worst clock net,
+the west root leg (three nets over 65 ps). A trunk model with the extracted capacitance (trial
 t24 B) needed a stage more on the root's legs (342.0 ps on its estimate)
 and was not taken. No ECO or sign-off ran on these trees.
 
@@ -298,9 +299,9 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   and the own `clock_tree` on one tree pin of core_clk's trunk,
   `core_trunk_rib14/A`, 87.5 ps at SS against 65. r23's and r24's core_clk
   miss insertion and skew at SS on the routing's extraction (358.6 ps,
-  89.3); the parallel drivers brought a routed trial within both (329.1 ps,
-  66.0), and the root's legs, about 100 um of trunk each, still read over
-  65 ps of slew there. A full run of the flow on main, ECO and sign-off
+  89.3); the parallel drivers bring the flow on main within both (trial
+  t24 C: 325.2 ps, 72.7), and the root's legs, about 100 um of trunk each,
+  still read over 65 ps of slew there (72.3 ps). A full run of the flow on main, ECO and sign-off
   included, takes about eleven hours on this machine (r20's: under four).
 
 The design has one level, so flat timing across a hierarchy does not apply.
