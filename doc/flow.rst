@@ -754,6 +754,22 @@ Clock distribution.
   leg from a driver beside a clock mux, whose loads lie at its far end: a
   buffer there shields none of the wire and puts that leg's half of the
   tree a stage behind the other. Trials in ``runs/r24_split_trunk.rst``.
+- Ribs, the distribution nets that drive clock gates, are split against
+  40 ps (``CLOCK_RIB_SLEW_TARGET``) instead. A clock gate's clock pin is a
+  register clock pin, which OpenSTA holds to the SDCs' clock-path limit,
+  and the rib model reads it low where gates crowd: on run r26's routing
+  rib loads read up to 17.5 ps over the estimate (mean 2.2 ps), and in a
+  reported clean-checkout run of commit 7648000 the 16 gates of
+  ``core_trunk_rib90_net``, all within 5 by 3.5 um, read 66.8 ps at SS and
+  69.0 at FF against an estimate of 44.8 ps, after the ECO had routed the
+  trees again. On r26's tree the lower target split 43 ribs of core_clk,
+  and their copies' loads split trunk nets 20 times more (63 copies
+  against 19). In trial t26 every register and clock-gate clock pin read
+  at most 52.6 ps at SS on the routing's extraction (r26: 62.5), and
+  core_clk's skew 68.8 ps (r26: 71.6). The cost is on the trunk: the
+  root's legs from beside the mux, which no repair touches, carry more
+  loads and read 91.0 and 87.9 ps on their buffer inputs (r26: 60.6 and
+  73.0). Record: ``runs/r26_clock_gate_slew.rst``.
 - ``flow/clock_balance.tcl`` balances the domains in
   ``CLOCK_BALANCE_DOMAINS``, none at present: on the trunks it widened the
   lanes' skew from 27 to 44 ps. For builder and H-tree domains it moves a

@@ -154,6 +154,16 @@ CLOCK_WIRE_LENGTH = 130
 # over CLOCK_SLEW_TARGET get buffers, those within CLOCK_SLEW_GROUP um sharing
 # one (flow/clock_slew.tcl), 10 ps under the SDCs' 65 for the routing.
 CLOCK_SLEW_TARGET = 55
+# Ribs (distribution nets that drive clock gates) are split against a lower
+# target: a clock gate's clock pin is a register clock pin to the SDC's 65 ps,
+# and the rib model reads those pins low where the gates crowd. On run r26's
+# routing the rib loads read up to 17.5 ps over the estimate (mean 2.2 ps),
+# and a clean-checkout run of commit 7648000 read 66.8 ps at SS and 69.0 at FF
+# on the gates of core_trunk_rib90_net, which the same tree stage estimates at
+# 44.8 ps. 40 ps keeps 25 ps under the limit. Trial t26 (r26's tree with
+# this target) read those pins at 52.6 ps at most on its routing, against
+# r26's 62.5 (runs/r26_clock_gate_slew.rst).
+CLOCK_RIB_SLEW_TARGET = 40
 CLOCK_SLEW_GROUP = 40
 # Passes of the parallel split of distribution nets over the target, ahead of
 # the series repair (split_distribution_slew, flow/clock_slew.tcl).

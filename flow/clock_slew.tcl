@@ -247,7 +247,8 @@ proc repair_clock_slew {limit buffer diameter ports {leaves_only 0}} {
 }
 
 # Distribution nets (every load a clock buffer, mux or gate) whose loads read
-# over LIMIT are split between their driver and a copy of it beside it, on
+# over LIMIT, or over GATE_LIMIT where a load is a clock gate (a rib), are
+# split between their driver and a copy of it beside it, on
 # the same input net: into the loads on either side of the driver along the
 # longer side of their box, or into the two halves of the loads in order
 # along it, whichever leaves the smaller product of loads and reach from the
@@ -264,7 +265,10 @@ proc repair_clock_slew {limit buffer diameter ports {leaves_only 0}} {
 # core_clk a stage later (a first attempt at trial t24). Nets are taken from
 # the leaves up, and the pass repeats on a new estimate, since each copy adds
 # a load to the net above. Returns the number of copies.
-proc split_distribution_slew {limit ports passes} {
+proc split_distribution_slew {limit ports passes {gate_limit ""}} {
+  if {$gate_limit eq ""} {
+    set gate_limit $limit
+  }
   set block [ord::get_db_block]
   if {![info exists ::clock_split_count]} {
     set ::clock_split_count 0
@@ -292,7 +296,8 @@ proc split_distribution_slew {limit ports passes} {
           set high [expr {max($high, [load_slew $iterm])}]
         }
       }
-      if {$high <= $limit || [llength $loads] < 2} {
+      set net_limit [expr {[clock_trunk $net 0] ? $limit : $gate_limit}]
+      if {$high <= $net_limit || [llength $loads] < 2} {
         continue
       }
       set xs [lmap load $loads {lindex $load 1}]
@@ -357,7 +362,7 @@ proc split_distribution_slew {limit ports passes} {
       break
     }
   }
-  puts "split_distribution_slew: $total copies in at most $passes passes against $limit ps"
+  puts "split_distribution_slew: $total copies in at most $passes passes against $limit ps, $gate_limit ps on nets with clock gates"
   return $total
 }
 

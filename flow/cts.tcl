@@ -232,10 +232,11 @@ close $stream
 # Functional clock loads over CLOCK_SLEW_TARGET get buffers here, ahead of
 # balancing, so that the routed trees need no edit. scan_clk's runs are built
 # later (cts_shift.tcl). Distribution nets are first split between parallel
-# drivers, which keeps every load at its depth; the series repair then takes
+# drivers, which keeps every load at its depth, the ribs (nets that drive
+# clock gates) against CLOCK_RIB_SLEW_TARGET; the series repair then takes
 # leaf nets, nets of one or two loads, and any net still over the target.
 set functional {lane0_clk lane1_clk core_clk ring_clk}
-split_distribution_slew $::env(CLOCK_SLEW_TARGET) $functional $::env(CLOCK_SPLIT_PASSES)
+split_distribution_slew $::env(CLOCK_SLEW_TARGET) $functional $::env(CLOCK_SPLIT_PASSES) $::env(CLOCK_RIB_SLEW_TARGET)
 estimate_clock_wires $clock_ports
 repair_clock_slew $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_BUFFER) $::env(CLOCK_SLEW_GROUP) $functional
 
