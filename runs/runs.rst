@@ -416,3 +416,25 @@ in the record.
      - 135,313
      - 18,048
      - ``r25_eco_routing.rst``
+   * - r26
+     - 7648000 (clean checkout, 12 threads)
+     - routing and its extraction: core_clk 252.3 to 323.9 ps, skew 71.6; register and clock-gate clock pins at most 62.5 ps (SS); worst clock net 73.0 ps
+     - -51.66 (global route's estimate); -61.44 on the extraction
+     - -3,188.5
+     - -4.16 (global route's estimate)
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r26_clock_gate_slew.rst``
+   * - t26
+     - r26's scanned database, the flow of this row's commit (``CLOCK_RIB_SLEW_TARGET``)
+     - routing and its extraction: core_clk 260.9 to 329.7 ps, skew 68.8; register and clock-gate clock pins at most 52.6 ps (SS); worst clock net 91.0 ps (tree stage: +0.03 setup, +1.82 hold)
+     - -64.41 (global route's estimate); -56.88 on the extraction
+     - -6,161.3
+     - -4.38 (global route's estimate)
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r26_clock_gate_slew.rst``

@@ -324,8 +324,48 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   again;
   an ECO routing that keeps the unchanged nets' wires stops on DRT-1231
   (run r25).
+- The known issues below: clock-gate clock pins over the SDC's 65 ps in
+  the reported run of commit 7648000 (worst 68.97 ps at FF). The flow's
+  rib target brings them to 52.61 ps on trial t26's routing, not yet on a
+  finished layout, and raises the root legs' buffer inputs to 91.0 ps.
 
 The design has one level, so flat timing across a hierarchy does not apply.
+
+## Known issues
+
+These items break the SDC's clock-path slew limit, although the sign-off
+command on this machine does not report them. They were reported, under
+these names, for a clean-checkout run of commit 7648000 with the README's
+command (figures as reported; that run's databases are not here):
+
+| item | pins over 65 ps | worst (SDC limit 65 ps on clock paths) | state |
+|---|---|---|---|
+| cfec:electrical:slew/func/SS | 10 | `u_core.u_chien.g_bank[2].g_row[0].u_place_gate.u_gate_clone2/CLK` 66.82 ps, `u_core.u_chien.g_bank[6].g_row[2].u_place_gate.u_gate_clone2/CLK` 66.73 ps | **miss**, open |
+| cfec:electrical:slew/func/TT | 3 | the same pins, 65.67 and 65.56 ps | **miss**, open |
+| cfec:electrical:slew/func/FF | 14 | the same pins, 68.97 and 68.85 ps | **miss**, open |
+| cfec:electrical:slew/shift/SS | 10 | the same pins, 66.82 and 66.73 ps | **miss**, open |
+| two more cfec:electrical items, not named in the report | | | **miss**, open |
+
+The pins are clock gates' clock pins, which OpenSTA holds to the SDC's
+clock-path limit as register clock pins. Both named ones are loads of
+`core_trunk_rib90_net`: 16 Chien clock gates within 5 by 3.5 um, which the
+tree stage estimates at 44.8 ps and run r26 (a clean clone of 7648000 on
+this machine, to its routing) reads at 54.9 ps on the routing's
+extraction; the ECO routes the clock trees again in each round, and the
+reported run read them at 66.82 ps (SS) and 68.97 (FF).
+
+The flow on main now splits ribs, the trunk nets that drive clock gates,
+against 40 ps on the tree stage's estimate (`CLOCK_RIB_SLEW_TARGET`,
+`flow/cfec.mk`; doc/flow.rst, Clock wire model). On r26's scanned database, as
+trial t26 routed to its extraction, every register and clock-gate clock
+pin reads at most 52.61 ps at SS and 50.72 ps at FF (r26: 62.48 and
+62.32), with core_clk at 260.9 to 329.7 ps and 68.8 ps of skew. t26 ran no
+ECO, last stages or sign-off, so these items have not been read on a
+finished layout of the flow on main, and they stay open with the reported
+figures. The change costs slew on the trunk's buffer inputs, which the
+project's `clock_tree` script also holds to 65 ps: the root's two legs
+read 91.0 and 87.9 ps on t26's extraction (r26: 60.6 and 73.0). Record:
+`runs/r26_clock_gate_slew.rst`.
 
 ## RTL freeze
 
