@@ -99,8 +99,8 @@ Read from the RTL of c4c7cd1 and not simulated on it: a reset of both
 lanes after every core reset, starting at least 20 ns after the core's
 release, makes the old design flush, and keeping every edge of a core
 reset at least 20 ns away from every edge of a lane reset avoids the
-one-sided clear. The mended RTL has no finished layout yet (section
-Status), so Release 1.1 remains the release.
+one-sided clear. The one finished layout of the mended RTL, run r22, fails
+sign-off (section Status), so Release 1.1 remains the release.
 
 ## Targets
 
@@ -182,10 +182,10 @@ RTL's slightly larger synthesis (18,048 um2 against 18,029) to 484.326 x
 120.690 um, a die of 61,085.6 um2. Commit c1dd860 caps the die at the
 specification's 61,050 um2 by narrowing the core, which gives back r16 to
 r20's outline (484.002 x 120.690 um, 61,045.1 um2); run r23, a clean
-checkout of c1dd860 at 12 threads, has passed the floorplan check on its
+checkout of c1dd860 at 12 threads, passed the floorplan check on its
 scanned database, routed with 0 violations, and finished the ECO's
-functional round (setup +20.14 ps, hold +10.00 in its view); it was in the
-shift round when this was written (`runs/r23_clean_run.rst`). On its
+functional round (setup +20.14 ps, hold +10.00 in its view); it was ended
+in the shift round (`runs/r23_clean_run.rst`). On its
 routing's extraction core_clk reads 270.9 to 358.4 ps at SS (skew 87.5),
 over the 350 ps and 80 ps limits, with 87.6 ps of slew on the trunk's root
 net: the tree stage's trunk wire model under-reads its long trunk nets
@@ -311,7 +311,8 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
 - A signed-off layout of the mended RTL (commit 8a37662) and a release
   that carries it; until then Release 1.1 has the reset faults listed in
   its section. r22 fails sign-off's die-area goal (61,086 um2 against
-  61,050), which the flow now caps (commit c1dd860, run r23 under way),
+  61,050), which the flow now caps (commit c1dd860; run r23, which built
+  the capped outline, was ended in the ECO's shift round),
   and the own `clock_tree` on one tree pin of core_clk's trunk,
   `core_trunk_rib14/A`, 87.5 ps at SS against 65. r23's and r24's core_clk
   miss insertion and skew at SS on the routing's extraction (358.6 ps,
