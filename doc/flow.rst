@@ -736,40 +736,43 @@ Clock distribution.
   to the pin (``reports/4_macro_clocks.txt``). A register file's clock pin
   loads 25 fF, and on a lane leaf net beside flops it broke the clock slew
   limit (run r17).
-- Clock slew is repaired on the functional trees against 55 ps
-  (``CLOCK_SLEW_TARGET``), 10 ps under the SDCs' limit, on the two models,
-  in two steps. ``split_distribution_slew`` (``flow/clock_slew.tcl``) first
-  splits each distribution net over the target between its driver and a
-  copy of it beside it, on the same input, into the loads on either side
-  of the driver or the two halves of the loads in order along the net,
-  whichever gives the worse net the smaller product of loads and reach.
-  Every load keeps its depth. Nets go from the leaves up, in up to
-  ``CLOCK_SPLIT_PASSES`` passes on a new estimate each, since a copy loads
-  the net above it; a net of one load, or of two on one side, and a driver
-  on a clock mux that already drives two are left alone. Before it, the
-  series repair alone put ``clock_slew22219`` between trunk segment 3 and 8
-  of its 14 ribs in run r23, and the latest register of core_clk sat behind
-  it, about 48 ps after the other ribs. ``repair_clock_slew`` (described
-  with the ECO below) then takes the nets still over the target, except a
-  leg from a driver beside a clock mux, whose loads lie at its far end: a
-  buffer there shields none of the wire and puts that leg's half of the
-  tree a stage behind the other. Trials in ``runs/r24_split_trunk.rst``.
-- Ribs, the distribution nets that drive clock gates, are split against
-  40 ps (``CLOCK_RIB_SLEW_TARGET``) instead. A clock gate's clock pin is a
-  register clock pin, which OpenSTA holds to the SDCs' clock-path limit,
-  and the rib model reads it low where gates crowd: on run r26's routing
-  rib loads read up to 17.5 ps over the estimate (mean 2.2 ps), and in a
-  reported clean-checkout run of commit 7648000 the 16 gates of
-  ``core_trunk_rib90_net``, all within 5 by 3.5 um, read 66.8 ps at SS and
-  69.0 at FF against an estimate of 44.8 ps, after the ECO had routed the
-  trees again. On r26's tree the lower target split 43 ribs of core_clk,
-  and their copies' loads split trunk nets 20 times more (63 copies
-  against 19). In trial t26 every register and clock-gate clock pin read
-  at most 52.6 ps at SS on the routing's extraction (r26: 62.5), and
-  core_clk's skew 68.8 ps (r26: 71.6). The cost is on the trunk: the
-  root's legs from beside the mux, which no repair touches, carry more
-  loads and read 91.0 and 87.9 ps on their buffer inputs (r26: 60.6 and
-  73.0). Record: ``runs/r26_clock_gate_slew.rst``.
+- Clock slew is repaired on the functional trees at the tree stage, on the
+  two models, so that no clock edit follows routing. Each target lies under
+  the SDCs' 65 ps by what the routing adds to the estimate: leaf nets 55 ps
+  (``CLOCK_SLEW_TARGET``), trunk nets, whose loads are all clock buffers,
+  45 ps (``CLOCK_TRUNK_SLEW_TARGET``), and ribs, trunk nets with clock
+  gates among their loads, 40 ps (``CLOCK_RIB_SLEW_TARGET``). The routing
+  reads trunk and rib loads up to about 20 ps over their estimate, most
+  where loads crowd, and a clock gate's clock pin is held to the limit as a
+  register clock pin. The repair has three steps (``flow/clock_slew.tcl``):
+
+  - ``split_distribution_slew`` splits each trunk net over its target
+    between its driver and a copy of it beside it, on the same input, into
+    the loads on either side of the driver or the two halves of the loads
+    in order along the net, whichever gives the worse net the smaller
+    product of loads and reach. Every load keeps its depth, where a series
+    buffer on some loads puts them a stage behind the rest. Nets go from
+    the leaves up, in up to ``CLOCK_SPLIT_PASSES`` passes on a new estimate
+    each, since a copy loads the net above it. A net of one load, or of
+    two on one side, and a driver on a clock mux that already drives two
+    are left to the next steps.
+  - ``repair_clock_legs`` takes the legs of each clock mux, the nets from
+    the buffers beside the mux to the far halves of the trunk. A leg
+    carries its loads, a half buffer and its split copies, at its far end,
+    about 100 um out, so both the wire's resistance and the loads'
+    capacitance make its slew. Where one leg reads over the trunk target,
+    every leg of that mux gets a repeater ``CLOCK_LEG_REACH`` (0.7) of the
+    way from its driver to its loads, where the trunk model gives the two
+    wires about equal delay, so that both halves of the tree take one stage
+    more. A buffer on one leg alone would put that half a stage behind the
+    other, and a leg with loads on both sides of its driver has no far end;
+    it is left and reported.
+  - ``repair_clock_slew`` (described with the ECO below) takes the nets
+    still over ``CLOCK_SLEW_TARGET``, the legs and their repeaters' nets
+    excepted.
+
+  The trials behind these rules are in ``runs/r24_split_trunk.rst`` and
+  ``runs/r26_clock_gate_slew.rst``.
 - ``flow/clock_balance.tcl`` balances the domains in
   ``CLOCK_BALANCE_DOMAINS``, none at present: on the trunks it widened the
   lanes' skew from 27 to 44 ps. For builder and H-tree domains it moves a

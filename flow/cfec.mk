@@ -150,24 +150,27 @@ CLOCK_LEAF_DIAMETER = 30
 CLOCK_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 # Longest clock wire without a buffer (um), for clock slew at the pins.
 CLOCK_WIRE_LENGTH = 130
-# Clock-path slew (ps) on the calibrated wire model at the tree stage: loads
-# over CLOCK_SLEW_TARGET get buffers, those within CLOCK_SLEW_GROUP um sharing
-# one (flow/clock_slew.tcl), 10 ps under the SDCs' 65 for the routing.
+# Clock-path slew targets (ps) on the calibrated wire model at the tree stage,
+# each under the SDCs' 65 ps by what the routing adds to the estimate
+# (flow/clock_slew.tcl). Leaf nets get buffers over CLOCK_SLEW_TARGET, those
+# within CLOCK_SLEW_GROUP um sharing one. Trunk nets (every load a clock
+# buffer) are split over CLOCK_TRUNK_SLEW_TARGET, and the legs of a clock
+# mux get repeaters over it. Ribs (trunk nets with clock gates among their
+# loads) are split over CLOCK_RIB_SLEW_TARGET: a clock gate's clock pin is
+# held to the limit as a register clock pin. The routing reads trunk and rib
+# loads up to about 20 ps over the estimate, most where loads crowd.
 CLOCK_SLEW_TARGET = 55
-# Ribs (distribution nets that drive clock gates) are split against a lower
-# target: a clock gate's clock pin is a register clock pin to the SDC's 65 ps,
-# and the rib model reads those pins low where the gates crowd. On run r26's
-# routing the rib loads read up to 17.5 ps over the estimate (mean 2.2 ps),
-# and a clean-checkout run of commit 7648000 read 66.8 ps at SS and 69.0 at FF
-# on the gates of core_trunk_rib90_net, which the same tree stage estimates at
-# 44.8 ps. 40 ps keeps 25 ps under the limit. Trial t26 (r26's tree with
-# this target) read those pins at 52.6 ps at most on its routing, against
-# r26's 62.5 (runs/r26_clock_gate_slew.rst).
+CLOCK_TRUNK_SLEW_TARGET = 45
 CLOCK_RIB_SLEW_TARGET = 40
+# A leg of a clock mux over the trunk target gets its repeater this fraction
+# of the way from its driver to its loads: on the trunk model, 100 um of leg
+# and seven buffer inputs at its end give both wires about 8 ps of Elmore
+# delay at 0.7.
+CLOCK_LEG_REACH = 0.7
 CLOCK_SLEW_GROUP = 40
 # Passes of the parallel split of distribution nets over the target, ahead of
 # the series repair (split_distribution_slew, flow/clock_slew.tcl).
-CLOCK_SPLIT_PASSES = 4
+CLOCK_SPLIT_PASSES = 6
 CLOCK_NDR_LAYERS = M6:M7
 CLOCK_NDR_SPACING = 2
 # After the tree, the groups of flops of these domains whose mean arrival is

@@ -204,35 +204,113 @@ proc repair_net_slew {tag net limit buffer diameter sigtype every} {
   return $count
 }
 
+# The legs of a clock mux: the nets of the buffers beside the mux that its
+# output drives, which reach the far halves of the trunk. A leg carries its
+# loads, a half buffer and its split copies, at its far end, about 100 um
+# out, so both the wire's resistance and the loads' capacitance at its end
+# make its slew. Where one leg of a mux reads over LIMIT, every leg of that
+# mux gets a repeater REACH of the way from its driver to its loads' centre,
+# where the two wires' products of resistance and capacitance come out about
+# equal, so that each half of the tree takes the same one stage more. A
+# buffer on one leg alone puts that half of the tree a stage behind the
+# other (trial t24 C), and a leg with loads on both sides of its driver has
+# no far end and is left as it is. clock_legs returns the leg nets as a dict
+# from net name to the mux; repair_clock_legs returns the number of
+# repeaters.
+proc clock_legs {block ports} {
+  set legs {}
+  foreach net [clock_slew_nets $block $ports] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_trunk $net] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set feeder [[[$driver getInst] findITerm A] getNet]
+    if {$feeder ne "NULL" && [$feeder getFirstOutput] ne "NULL" &&
+        [string match AO22* [[[[$feeder getFirstOutput] getInst] getMaster] getName]]} {
+      dict set legs [$net getName] [[[$feeder getFirstOutput] getInst] getName]
+    }
+  }
+  return $legs
+}
+
+proc repair_clock_legs {limit buffer reach ports} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDefUnits])}]
+  set legs [clock_legs $block $ports]
+  set high {}
+  dict for {name mux} $legs {
+    if {![dict exists $high $mux]} {
+      dict set high $mux 0.0
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        dict set high $mux [expr {max([dict get $high $mux], [load_slew $iterm])}]
+      }
+    }
+  }
+  set count 0
+  dict for {name mux} $legs {
+    if {[dict get $high $mux] <= $limit} {
+      continue
+    }
+    set net [$block findNet $name]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set loads {}
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend loads $iterm
+        lappend pins [sta_pin $iterm]
+      }
+    }
+    # a leg with loads on both sides of its driver has no far end
+    if {[tcl::mathfunc::min {*}$xs] < $driver_x && [tcl::mathfunc::max {*}$xs] > $driver_x} {
+      puts [format "repair_clock_legs: %s of %s has loads on both sides of its driver, left as it is" $name $mux]
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set x [expr {($driver_x + $reach * ($x - $driver_x)) / $units}]
+    set y [expr {($driver_y + $reach * ($y - $driver_y)) / $units}]
+    puts [format "repair_clock_legs: %-28s of %s, worst leg %5.1f ps, %d loads behind a repeater at (%.1f, %.1f)" \
+      $name $mux [dict get $high $mux] [llength $pins] $x $y]
+    insert_buffer -net [sta::find_net $name] -load_pins $pins -buffer_cell $buffer -buffer_name clock_leg -location [list $x $y]
+    [[lindex $loads 0] getNet] setSigType CLOCK
+    incr count
+  }
+  puts "repair_clock_legs: $count repeaters against $limit ps"
+  return $count
+}
+
 proc repair_clock_slew {limit buffer diameter ports {leaves_only 0}} {
   set block [ord::get_db_block]
+  set legs [clock_legs $block $ports]
   set count 0
   set worst 0.0
   foreach net [clock_slew_nets $block $ports] {
     if {$leaves_only && [clock_trunk $net]} {
       continue
     }
-    # A leg from a driver beside a clock mux: its loads lie at its far end,
-    # where a buffer shields none of the wire and puts that leg's half of
-    # the tree a stage behind the other (trial t24 C, core_clk's west leg at
-    # 59.4 ps with three loads 95 um out).
+    # the legs of a clock mux and their repeaters' nets belong to
+    # repair_clock_legs, which keeps both halves of a tree at one depth
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [clock_trunk $net] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set feeder [[[$driver getInst] findITerm A] getNet]
-      if {$feeder ne "NULL" && [$feeder getFirstOutput] ne "NULL" &&
-          [string match AO22* [[[[$feeder getFirstOutput] getInst] getMaster] getName]]} {
-        set high 0.0
-        foreach iterm [$net getITerms] {
-          if {[$iterm getIoType] eq "INPUT"} {
-            set high [expr {max($high, [load_slew $iterm])}]
-          }
+    if {[dict exists $legs [$net getName]] || $driver ne "NULL" && [string match clock_leg* [[$driver getInst] getName]]} {
+      set high 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          set high [expr {max($high, [load_slew $iterm])}]
         }
-        set worst [expr {max($worst, $high)}]
-        if {$high > $limit} {
-          puts [format "repair_clock_slew: %s at %.1f ps, from beside its clock mux, left as it is" [$net getName] $high]
-        }
-        continue
       }
+      set worst [expr {max($worst, $high)}]
+      if {$high > $limit} {
+        puts [format "repair_clock_slew: %s at %.1f ps, a leg of a clock mux, left as it is" [$net getName] $high]
+      }
+      continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {

@@ -229,14 +229,16 @@ close $stream
 
 # CLOCK SLEW
 
-# Functional clock loads over CLOCK_SLEW_TARGET get buffers here, ahead of
+# Functional clock loads over their target get buffers here, ahead of
 # balancing, so that the routed trees need no edit. scan_clk's runs are built
-# later (cts_shift.tcl). Distribution nets are first split between parallel
-# drivers, which keeps every load at its depth, the ribs (nets that drive
-# clock gates) against CLOCK_RIB_SLEW_TARGET; the series repair then takes
-# leaf nets, nets of one or two loads, and any net still over the target.
+# later (cts_shift.tcl). Trunk nets are first split between parallel
+# drivers, which keeps every load at its depth; the legs of each clock mux
+# then get repeaters, one on each leg; the series repair takes leaf nets,
+# nets of one or two loads, and any net still over the target.
 set functional {lane0_clk lane1_clk core_clk ring_clk}
-split_distribution_slew $::env(CLOCK_SLEW_TARGET) $functional $::env(CLOCK_SPLIT_PASSES) $::env(CLOCK_RIB_SLEW_TARGET)
+split_distribution_slew $::env(CLOCK_TRUNK_SLEW_TARGET) $functional $::env(CLOCK_SPLIT_PASSES) $::env(CLOCK_RIB_SLEW_TARGET)
+estimate_clock_wires $clock_ports
+repair_clock_legs $::env(CLOCK_TRUNK_SLEW_TARGET) $::env(HTREE_BUFFER) $::env(CLOCK_LEG_REACH) $functional
 estimate_clock_wires $clock_ports
 repair_clock_slew $::env(CLOCK_SLEW_TARGET) $::env(CLOCK_LEAF_BUFFER) $::env(CLOCK_SLEW_GROUP) $functional
 
