@@ -84,13 +84,13 @@ $(BUILD)/route.sum: $(BUILD)/4_cts.odb FORCE
 	$(call checksum, cat $(BUILD)/cts.sum; sha256sum flow/route.tcl flow/clock_ndr.tcl flow/clock_slew.tcl; $(call settings,$(ROUTE_SETTINGS)))
 
 $(BUILD)/eco.sum: $(BUILD)/5_route.odb FORCE
-	$(call checksum, cat $(BUILD)/route.sum; sha256sum flow/extract.tcl flow/eco.tcl flow/clock_slew.tcl; $(call settings,$(ECO_SETTINGS)))
+	$(call checksum, cat $(BUILD)/route.sum; sha256sum flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_slew.tcl; $(call settings,$(ECO_SETTINGS)))
 
 $(BUILD)/eco_timing.sum: $(BUILD)/6_eco.odb FORCE
-	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/extract.tcl flow/eco_timing.tcl flow/clock_slew.tcl; $(call settings,$(ECO_TIMING_SETTINGS)))
+	$(call checksum, cat $(BUILD)/eco.sum; sha256sum flow/extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/clock_slew.tcl; $(call settings,$(ECO_TIMING_SETTINGS)))
 
 $(BUILD)/eco_hold.sum: $(BUILD)/6_4_eco.odb FORCE
-	$(call checksum, cat $(BUILD)/eco_timing.sum; sha256sum flow/extract.tcl flow/eco_hold.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT); $(call settings,$(ECO_HOLD_SETTINGS)))
+	$(call checksum, cat $(BUILD)/eco_timing.sum; sha256sum flow/extract.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT); $(call settings,$(ECO_HOLD_SETTINGS)))
 
 $(BUILD)/final.sum: $(BUILD)/6_5_eco.odb FORCE
 	$(call checksum, cat $(BUILD)/eco_hold.sum; sha256sum flow/final.tcl flow/stream.py; $(call settings,$(FINAL_SETTINGS)))
@@ -153,18 +153,24 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum | $(BUILD)/4_cts.odb $(CORNER_LIBS)
 # Timing repair on the routed design with its extracted parasitics, then
 # routing of the nets that changed: a functional round, a round of hold
 # repair in shift mode on the parasitics extracted after the first, and a
-# round of design rules on the parasitics extracted after the second.
-$(BUILD)/6_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
+# round of design rules on the parasitics extracted after the second. Each
+# round is a target of its own, so that a stopped run goes on from the last
+# finished round.
+$(BUILD)/6_1_eco.odb: $(BUILD)/eco.sum | $(BUILD)/5_route.odb $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/5_route.odb STAGE_OUTPUT=$(BUILD)/5_route.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 || { tail -20 $(LOGS)/6_extract.log; exit 1; }
 	mv $(BUILD)/5_route.spef.tmp $(BUILD)/5_route.spef
-	ECO_MODE=func ECO_INPUT=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef STAGE_OUTPUT=$(BUILD)/6_1_eco.odb.tmp \
+	ECO_MODE=func ECO_INPUT=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef STAGE_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS)/6_1_eco.log 2>&1 || { tail -20 $(LOGS)/6_1_eco.log; exit 1; }
-	mv $(BUILD)/6_1_eco.odb.tmp $(BUILD)/6_1_eco.odb
+	mv $@.tmp $@
+
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_1_eco.odb | $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/6_1_eco.odb STAGE_OUTPUT=$(BUILD)/6_1_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_1_extract.log 2>&1 || { tail -20 $(LOGS)/6_1_extract.log; exit 1; }
 	mv $(BUILD)/6_1_eco.spef.tmp $(BUILD)/6_1_eco.spef
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_1_eco.odb ECO_SPEF=$(BUILD)/6_1_eco.spef STAGE_OUTPUT=$(BUILD)/6_2_eco.odb.tmp \
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_1_eco.odb ECO_SPEF=$(BUILD)/6_1_eco.spef STAGE_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/eco.tcl > $(LOGS)/6_2_eco_shift.log 2>&1 || { tail -20 $(LOGS)/6_2_eco_shift.log; exit 1; }
-	mv $(BUILD)/6_2_eco.odb.tmp $(BUILD)/6_2_eco.odb
+	mv $@.tmp $@
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_2_eco.odb | $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/6_2_eco.odb STAGE_OUTPUT=$(BUILD)/6_2_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_2_extract.log 2>&1 || { tail -20 $(LOGS)/6_2_extract.log; exit 1; }
 	mv $(BUILD)/6_2_eco.spef.tmp $(BUILD)/6_2_eco.spef
 	ECO_MODE=rules ECO_INPUT=$(BUILD)/6_2_eco.odb ECO_SPEF=$(BUILD)/6_2_eco.spef STAGE_OUTPUT=$@.tmp \
@@ -186,12 +192,14 @@ $(BUILD)/6_4_eco.odb: $(BUILD)/eco_timing.sum | $(BUILD)/6_eco.odb $(CORNER_LIBS
 # the fast corner alone, in shift mode and then in functional mode, each on
 # the extraction of the database before it. A round that finds nothing under
 # its margin copies the database unchanged.
-$(BUILD)/6_5_eco.odb: $(BUILD)/eco_hold.sum | $(BUILD)/6_4_eco.odb $(CORNER_LIBS)
+$(BUILD)/6_5_1_eco.odb: $(BUILD)/eco_hold.sum | $(BUILD)/6_4_eco.odb $(CORNER_LIBS)
 	EXTRACT_INPUT=$(BUILD)/6_4_eco.odb STAGE_OUTPUT=$(BUILD)/6_4_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_4_extract.log 2>&1 || { tail -20 $(LOGS)/6_4_extract.log; exit 1; }
 	mv $(BUILD)/6_4_eco.spef.tmp $(BUILD)/6_4_eco.spef
-	CORNERS=fast ECO_MODE=shift ECO_INPUT=$(BUILD)/6_4_eco.odb ECO_SPEF=$(BUILD)/6_4_eco.spef STAGE_OUTPUT=$(BUILD)/6_5_1_eco.odb.tmp \
+	CORNERS=fast ECO_MODE=shift ECO_INPUT=$(BUILD)/6_4_eco.odb ECO_SPEF=$(BUILD)/6_4_eco.spef STAGE_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/eco_hold.tcl > $(LOGS)/6_5_1_eco_hold_shift.log 2>&1 || { tail -20 $(LOGS)/6_5_1_eco_hold_shift.log; exit 1; }
-	mv $(BUILD)/6_5_1_eco.odb.tmp $(BUILD)/6_5_1_eco.odb
+	mv $@.tmp $@
+
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_5_1_eco.odb | $(CORNER_LIBS)
 	if cmp -s $(BUILD)/6_4_eco.odb $(BUILD)/6_5_1_eco.odb; then cp $(BUILD)/6_4_eco.spef $(BUILD)/6_5_1_eco.spef; else \
 	  EXTRACT_INPUT=$(BUILD)/6_5_1_eco.odb STAGE_OUTPUT=$(BUILD)/6_5_1_eco.spef.tmp $(OPENROAD) flow/extract.tcl > $(LOGS)/6_5_1_extract.log 2>&1 || { tail -20 $(LOGS)/6_5_1_extract.log; exit 1; }; \
 	  mv $(BUILD)/6_5_1_eco.spef.tmp $(BUILD)/6_5_1_eco.spef; fi

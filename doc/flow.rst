@@ -36,7 +36,7 @@ Stages
      - ``flow/route.tcl``
      - ``5_1_grt.odb``, ``5_route.odb``
    * - ``make eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_hold.tcl`` (two rounds)
+     - ``flow/extract.tcl``, ``flow/eco.tcl`` (three rounds), ``flow/clock_slew.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_hold.tcl`` (two rounds), each round's routing through ``flow/eco_route.tcl``
      - ``5_route.spef``, ``6_1_eco.odb``, ``6_1_eco.spef``, ``6_2_eco.odb``, ``6_2_eco.spef``, ``6_eco.odb``, ``6_eco.spef``, ``6_4_eco.odb``, ``6_4_eco.spef``, ``6_5_1_eco.odb``, ``6_5_1_eco.spef``, ``6_5_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``, ``flow/stream.py``
@@ -1021,31 +1021,22 @@ the estimates, its hold repair needed 105 buffers where it had inserted
   setup: a hold buffer in shift mode can lengthen a functional path, which
   sign-off's setup check then reads.
 
-Routing of a round. Each round and stage above routes the whole design
-again in its detailed route, clock trees included, because it runs
-``pin_access`` between ``global_route -start_incremental`` and
-``-end_incremental``: with ``pin_access`` in between, the incremental route
-routed every net again and took the detailed wires of all of them (on run
-r25's routing, 145,146 nets had wires after ``pin_access`` and none after
-``-end_incremental``; with nothing in between, all kept them). A round
-therefore costs about what the route stage costs; on r25 the functional
-round's first pass read 30,143 violations in 10 minutes, the route stage's
-26,689 in 9. With the incremental route ended before ``pin_access`` (run
-r25, commit 96a3b48) 143,327 of 143,330 routed nets kept their wires, and
-the detailed route stopped in its first pass on DRT-1231 ("does not have
-access point") at the scan-enable pin of an untouched flop, on a net that
-had kept its wires. The pin spans x = 466.825 to 467.864 um and crosses,
-by 5 nm, the boundary at 466.830 um between two of the first pass's worker
-tiles (7 GCells of 0.57 um); its access point lies in the eastern tile. The
-router raises DRT-1231 when a worker holds a pin with no access point inside
-the worker's box. The same stop came with the router's own pin access in a
-session of its own. With the wires of the 400 nets on SE pins dropped, the
-first two passes ran through and the third stopped the same way on a flop's
-SI pin; every stop seen is on a flop's scan pin. With the wires of every
-net on an SE or SI pin dropped (13,914 routed nets), no pass stopped, but
-after seven passes and 34.5 minutes 73 violations were left, slower than a
-full routing (run r25's record gives the probes). The rounds keep the full
-routing, and a round's routing that keeps the wires stays open.
+Routing of a round. Each round and stage above routes every signal net
+again and keeps the wires of every clock net that it did not change
+(``flow/eco_route.tcl``), so that the clock trees keep the routing on
+which their slew and arrivals were read; a round that routed them again
+moved them (``runs/r26_clock_gate_slew.rst``). The round's
+incremental global route ends before its ``pin_access``: with
+``pin_access`` in between, the incremental route took the detailed wires of
+every net (run r25). Before the detailed route, every signal net loses its
+wires, and the round stops if a clock net that it did not change has none.
+Signal nets do not keep their wires: with them kept, the router's first
+pass stopped on DRT-1231 ("does not have access point") at flops' scan pins
+that cross a boundary of the pass's worker tiles (run r25's record gives
+the probes). A round's detailed route therefore costs about what the route
+stage's does. The rounds' setup repair removes no buffer: on trial t26's
+routing the first removal stopped ``repair_timing`` on GRT-0703 in the
+incremental global route.
 
 Clock-path slew. Up to run r16 the tree stage judged its nets with the
 placement estimate of M5 wire, and on run r09's sign-off extraction 149

@@ -30,24 +30,11 @@ report_tns -min
 
 # REPAIR
 
-# Each net's pins and each cell's place before the repair, to count the nets
+# Each net's pins and each cell's place before the repair, to find the nets
 # that the repair changes.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-
+source flow/eco_route.tcl
 set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
+set before [eco_net_pins $block]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -55,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
+eco_start_global_route
 
 # Data nets with a load over the limit on the extraction are split into
 # local groups in the functional and the last round, ahead of repair_design,
@@ -79,7 +66,11 @@ if {$mode eq "func"} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
+  # Setup repair removes no buffer: on trial t26's routing, the first
+  # removal stopped repair_timing on GRT-0703 ("No segment was found in the
+  # routing that connects to the pin position"), in the incremental global
+  # route's merge of the two nets' routes.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT) -skip_buffer_removal
 }
 if {$mode ne "rules"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -109,7 +100,7 @@ if {$mode ne "shift"} {
 # -1.67 ps in the round's own view, and the last round, which repaired hold
 # only, went from +5.03 ps of setup to -2.1 ps at sign-off.
 if {$mode eq "rules"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_PERCENT) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
@@ -136,10 +127,14 @@ check_placement -verbose
 
 # PIN ACCESS
 
-# The router's access points are taken again for the cells that moved or are
-# new. A cell whose signal pin still has none (DRT-1231 in the first routed
-# pass, on a flop that the repair had not touched) moves one site at a time
+# The nets whose pins changed or moved lose their wires and follow the
+# incremental global route, which ends before the pin access
+# (flow/eco_route.tcl). A cell whose signal pin still has no access point
+# (DRT-1231 in the first routed pass, on a flop that the repair had not
+# touched) moves one site at a time, in an incremental route of its own,
 # until every pin has one.
+set changed [eco_drop_changed_wires $block $before]
+eco_end_global_route $::env(REPORTS)/6_eco_${mode}_congestion.rpt
 pin_access
 proc blind_cells {block} {
   set blind {}
@@ -164,6 +159,7 @@ for {set round 1} {$round <= 4} {incr round} {
   if {![llength $blind]} {
     break
   }
+  global_route -start_incremental
   foreach inst $blind {
     puts "eco:   [$inst getName] ([[$inst getMaster] getName]) moves [expr {$round * ($round % 2 ? 1 : -1)}] site(s)"
     lassign [$inst getLocation] x y
@@ -179,40 +175,18 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set changed [eco_drop_changed_wires $block $before]
+  eco_end_global_route $::env(REPORTS)/6_eco_${mode}_congestion.rpt
   pin_access
 }
 if {[llength $blind]} {
   error "eco: [llength $blind] cells still have a pin without an access point"
 }
 
-# REROUTE
-
-# The nets whose pins changed or moved lose their detailed wires and follow
-# the incremental global route. With pin_access inside the incremental
-# route, -end_incremental takes the detailed wires of every net (run r25:
-# 143,330 of 143,330), so the detailed route below routes the whole design
-# again, clock trees included. Keeping the wires, with pin access after the
-# incremental route, stopped the router's first pass on DRT-1231 at a
-# scan-enable pin that crosses a boundary of the pass's worker tiles
-# (doc/flow.rst, Routing of a round), so the round keeps the full routing.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "eco: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_eco_${mode}_congestion.rpt
-
 # ROUTE
 
+puts "eco: [llength $changed] nets changed"
+eco_drop_signal_wires eco $changed
 detailed_route \
   -output_drc $::env(REPORTS)/6_eco_${mode}_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \

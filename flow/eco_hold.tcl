@@ -42,22 +42,9 @@ if {$worst >= $margin} {
   exit
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-
+source flow/eco_route.tcl
 set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
+set before [eco_net_pins $block]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -66,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 set count [llength [$block getInsts]]
 
-global_route -start_incremental
+eco_start_global_route
 repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
 
 set added [expr {[llength [$block getInsts]] - $count}]
@@ -91,6 +78,11 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
+# The changed nets follow the incremental global route, which ends before
+# the pin access (flow/eco_route.tcl).
+set changed [eco_drop_changed_wires $block $before]
+puts "eco_hold: [llength $changed] nets changed"
+eco_end_global_route $::env(REPORTS)/6_5_eco_hold_${mode}_congestion.rpt
 pin_access
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
@@ -103,22 +95,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "eco_hold: $changed nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_5_eco_hold_${mode}_congestion.rpt
+eco_drop_signal_wires eco_hold $changed
 detailed_route \
   -output_drc $::env(REPORTS)/6_5_eco_hold_${mode}_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \

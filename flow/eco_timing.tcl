@@ -61,7 +61,8 @@ foreach net [$block getNets] {
 # Every edit marks its nets for the incremental global router, which has to
 # be set up first (without it, openroad stopped on signal 11 in
 # GlobalRouter::addDirtyNet at the first swap).
-global_route -start_incremental
+source flow/eco_route.tcl
+eco_start_global_route
 
 source flow/clock_slew.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -139,8 +140,10 @@ report_worst_slack -min
 report_tns -min
 
 # The nets whose pins changed lose their wires; those on a swapped cell have
-# lost them already.
-set changed 0
+# lost them already. Both are the round's changed nets, and the incremental
+# global route ends before the pin access (flow/eco_route.tcl).
+set changed {}
+set bare 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
@@ -150,16 +153,14 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
-  }
-}
-set bare 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed $name
+  } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed $name
     incr bare
   }
 }
-puts "eco_timing: $changed nets with changed pins, $bare nets without wires"
+puts "eco_timing: [expr {[llength $changed] - $bare}] nets with changed pins, $bare more without wires"
+eco_end_global_route $::env(REPORTS)/6_4_eco_timing_congestion.rpt
 pin_access
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -171,7 +172,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_4_eco_timing_congestion.rpt
+eco_drop_signal_wires eco_timing $changed
 detailed_route \
   -output_drc $::env(REPORTS)/6_4_eco_timing_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
