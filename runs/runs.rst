@@ -438,3 +438,36 @@ in the record.
      - 135,313
      - 18,048
      - ``r26_clock_gate_slew.rst``
+   * - c27
+     - r26's scanned database, tree stage of 9ef0dba (6 threads)
+     - tree stage: core_clk 263.3 to 312.0 ps, skew 48.7 on the estimate; no clock net over 55 ps (setup +0.69, hold +1.21)
+     -
+     -
+     -
+     -
+     -
+     - 135,313
+     - 18,048
+     - ``r27_clean_run.rst``
+   * - e26
+     - t26's routing, ECO of b0b10dc (8 threads); main's ECO before it stopped on GRT-0703
+     - ECO functional round repaired (+20.28 setup, +10.00 hold), 1,855 clock nets kept; ended in its detailed route's second pass
+     - -56.88 on the extraction
+     - -4,881.4
+     - -6.99
+     - 0
+     - 
+     - 135,313
+     - 18,048
+     - ``r27_clean_run.rst``
+   * - r27
+     - 9ef0dba, ECO of b0b10dc (12 threads; stages to scan from r26, tree stage from c27)
+     - routing and its extraction: core_clk 273.1 to 327.1 ps, skew 54.0; scan_clk 274.1 to 331.0, skew 57.0; every tree pin at most 54.3 ps (SS), own ``clock_tree`` passes at SS and FF; ECO functional round finished (+20.11, +10.00 in its view; routed, 0 violations); ended in the shift round
+     - -35.00 (global route's estimate); -59.76 on the extraction
+     - -5,869.7
+     - -9.80 on the extraction
+     - 0
+     - 0 (router)
+     - 135,313
+     - 18,048
+     - ``r27_clean_run.rst``

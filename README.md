@@ -229,8 +229,27 @@ design again, clock trees included. With the wires kept (commit 96a3b48)
 the router stopped in its first pass on DRT-1231 at a scan-enable pin
 that crosses a boundary of the pass's worker tiles; every such stop was on
 a flop's scan pin, and with all scan nets rerouted instead the routing ran
-slower than a full one. So the flow keeps the full routing (commit 3433c81; doc/flow.rst, Routing of a round). No ECO
-stage of r25 finished and no sign-off ran on it.
+slower than a full one. No ECO stage of r25 finished and no sign-off ran
+on it.
+
+Run r27 (`runs/r27_clean_run.rst`) is the last run of the mended RTL, with
+the tree stage of commit 9ef0dba (trunk nets split against 45 ps, one
+repeater on each leg of a clock mux) and the ECO of commit b0b10dc, at 12
+threads; its stages up to scan are r26's databases, whose inputs did not
+change, and its tree stage ran at 6 threads in trial c27. On its routing's
+extraction the project's `clock_tree` passes at SS in both modes and at FF
+in functional mode: every tree pin, buffer inputs and clock-gate clock pins
+included, reads at most 54.3 ps at SS (the root's legs read 91.0 and 86.3
+on t26), core_clk 273.1 to 327.1 ps with 54.0 ps of skew, scan_clk 274.1
+to 331.0 with 57.0. The ECO's rounds now keep the wires of every clock net
+that they do not change and route the signal nets again (doc/flow.rst,
+Routing of a round), and their setup repair removes no buffer: main's
+functional round before commit b0b10dc stopped on GRT-0703 on trial t26's
+routing. r27 finished the ECO's functional round (routed, 0 violations)
+and was ended in the shift round; the rounds after it, the finished
+layout and sign-off did not run. Its databases are in its build folder,
+and `make final` goes on from the last finished round. The last finished
+layout of the mended RTL is still r22 (RTL of 8a37662, flow of ed01fb2).
 
 The own scripts on r22, with sign-off's parasitics: `gray_bus` (spread at
 most 143.6 ps, longest path 455.8 ps at SS), `cell_mix` (SLVT 1.4% of
@@ -326,9 +345,9 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   an ECO routing that keeps the unchanged nets' wires stops on DRT-1231
   (run r25).
 - The known issues below: clock-gate clock pins over the SDC's 65 ps in
-  the reported run of commit 7648000 (worst 68.97 ps at FF). The flow's
-  rib target brings them to 52.61 ps on trial t26's routing, not yet on a
-  finished layout, and raises the root legs' buffer inputs to 91.0 ps.
+  the reported run of commit 7648000 (worst 68.97 ps at FF). On run r27's
+  routing every tree pin reads at most 54.3 ps at SS, not yet on a
+  finished layout: r27 was ended in the ECO's shift round.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -355,18 +374,15 @@ this machine, to its routing) reads at 54.9 ps on the routing's
 extraction; the ECO routes the clock trees again in each round, and the
 reported run read them at 66.82 ps (SS) and 68.97 (FF).
 
-The flow on main now splits ribs, the trunk nets that drive clock gates,
-against 40 ps on the tree stage's estimate (`CLOCK_RIB_SLEW_TARGET`,
-`flow/cfec.mk`; doc/flow.rst, Clock wire model). On r26's scanned database, as
-trial t26 routed to its extraction, every register and clock-gate clock
-pin reads at most 52.61 ps at SS and 50.72 ps at FF (r26: 62.48 and
-62.32), with core_clk at 260.9 to 329.7 ps and 68.8 ps of skew. t26 ran no
-ECO, last stages or sign-off, so these items have not been read on a
-finished layout of the flow on main, and they stay open with the reported
-figures. The change costs slew on the trunk's buffer inputs, which the
-project's `clock_tree` script also holds to 65 ps: the root's two legs
-read 91.0 and 87.9 ps on t26's extraction (r26: 60.6 and 73.0). Record:
-`runs/r26_clock_gate_slew.rst`.
+The flow on main splits ribs against 40 ps and trunk nets against 45 ps
+on the tree stage's estimate, gives each leg of a clock mux a repeater, and
+keeps the clock nets' routing through the ECO's rounds (doc/flow.rst,
+Clock wire model and Routing of a round). On run r27's routing, before
+the ECO, every register, clock-gate and buffer clock pin reads at most
+54.3 ps at SS and 52.7 ps at FF. No finished layout of this flow exists
+yet, so these items have not been read where the report read them, and
+they stay open with the reported figures. Records:
+`runs/r26_clock_gate_slew.rst`, `runs/r27_clean_run.rst`.
 
 ## RTL freeze
 
