@@ -1025,7 +1025,11 @@ Routing of a round. Each round and stage above routes every signal net
 again and keeps the wires of every clock net that it did not change
 (``flow/eco_route.tcl``), so that the clock trees keep the routing on
 which their slew and arrivals were read; a round that routed them again
-moved them (``runs/r26_clock_gate_slew.rst``). The round's
+moved them (``runs/r26_clock_gate_slew.rst``). This does not hold the
+trees: after run r27's functional round, whose clock nets all kept their
+wires into the detailed route, core_clk's worst clock pin read 73.3 ps at
+SS against 54.3 ps on the routing before it, and the cause was not traced
+(``runs/r27_clean_run.rst``). The round's
 incremental global route ends before its ``pin_access``: with
 ``pin_access`` in between, the incremental route took the detailed wires of
 every net (run r25). Before the detailed route, every signal net loses its

@@ -90,6 +90,27 @@ and hold -9.80 ps, and after its repair, before routing, +20.11 ps and
 clock nets kept their wires through the incremental route and pin access
 (0 clock nets changed); 141,985 signal nets were routed again.
 
+After the functional round
+--------------------------
+
+The ``clock_tree`` script on the round's database with its extraction
+(``6_1_eco.spef``), SS, functional mode::
+
+   core_clk  264.3 to 337.1 ps  skew 72.8  slew 73.3
+   lane0_clk 175.8 to 208.6     skew 32.8  slew 44.0
+   lane1_clk 182.6 to 222.8     skew 40.2  slew 62.2
+   ring_clk  165.7 to 169.4     skew  3.7  slew 37.3
+   FAIL clock_tree: core_clk slew 73.3 ps over 65.0 at
+        u_core.u_chien.g_bank[3].g_row[2].u_place_gate.u_gate_clone2/CLK
+
+The round kept the wires of every clock net into its detailed route, and
+the clock pins still moved: from 54.3 to 73.3 ps of worst slew and from
+54.0 to 72.8 ps of core_clk's skew. Whether the router rerouted the clock
+nets in its passes, or the round's new cells and rerouted signal nets
+loaded them through coupling, was not traced; the reported miss is of the
+same kind and on the same Chien clock gates. Keeping the clock wires into
+the detailed route does not hold the trees.
+
 Where the run stood
 -------------------
 
@@ -156,9 +177,9 @@ Open
 ----
 
 - Every stage after the ECO's functional round, and sign-off, on r27.
-- Whether the detailed route leaves the kept clock wires as they are: read
-  it on the functional round's database by comparing clock pins on its
-  extraction with ``5_route.spef``.
+- Why the clock pins move in an ECO round although the clock nets keep
+  their wires into its detailed route (73.3 ps after r27's functional
+  round, 54.3 before it).
 - ``flow/eco_timing.tcl`` and ``flow/eco_hold.tcl`` have not run with the
   new routing of a round.
 - The tree stage ran at 6 threads; a clean checkout at 12 threads may

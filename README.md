@@ -243,7 +243,11 @@ included, reads at most 54.3 ps at SS (the root's legs read 91.0 and 86.3
 on t26), core_clk 273.1 to 327.1 ps with 54.0 ps of skew, scan_clk 274.1
 to 331.0 with 57.0. The ECO's rounds now keep the wires of every clock net
 that they do not change and route the signal nets again (doc/flow.rst,
-Routing of a round), and their setup repair removes no buffer: main's
+Routing of a round), but after r27's functional round the same script
+fails at SS: core_clk reads 73.3 ps at a Chien clock gate's clock pin and
+72.8 ps of skew (264.3 to 337.1 ps), so that change does not hold the
+trees, and why the pins move was not traced. The rounds' setup repair
+removes no buffer: main's
 functional round before commit b0b10dc stopped on GRT-0703 on trial t26's
 routing. r27 finished the ECO's functional round (routed, 0 violations)
 and was ended in the shift round; the rounds after it, the finished
@@ -346,8 +350,10 @@ Open (the first on the pending list, `signoff/pending`, with its cause):
   (run r25).
 - The known issues below: clock-gate clock pins over the SDC's 65 ps in
   the reported run of commit 7648000 (worst 68.97 ps at FF). On run r27's
-  routing every tree pin reads at most 54.3 ps at SS, not yet on a
-  finished layout: r27 was ended in the ECO's shift round.
+  routing every tree pin reads at most 54.3 ps at SS, and after its ECO's
+  functional round 73.3 ps on a Chien clock gate; the ECO's rounds move
+  the clock pins, and no finished layout exists (r27 was ended in the
+  shift round).
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -379,9 +385,12 @@ on the tree stage's estimate, gives each leg of a clock mux a repeater, and
 keeps the clock nets' routing through the ECO's rounds (doc/flow.rst,
 Clock wire model and Routing of a round). On run r27's routing, before
 the ECO, every register, clock-gate and buffer clock pin reads at most
-54.3 ps at SS and 52.7 ps at FF. No finished layout of this flow exists
-yet, so these items have not been read where the report read them, and
-they stay open with the reported figures. Records:
+54.3 ps at SS and 52.7 ps at FF; after the ECO's functional round the
+worst reads 73.3 ps at SS, on
+`u_core.u_chien.g_bank[3].g_row[2].u_place_gate.u_gate_clone2/CLK`, one
+of the same Chien clock gates. The items stay open with the reported
+figures: no finished layout of this flow exists, and the one ECO round
+that ran moved the pins over the limit. Records:
 `runs/r26_clock_gate_slew.rst`, `runs/r27_clean_run.rst`.
 
 ## RTL freeze
